@@ -14,11 +14,15 @@ set_thread_count $route_threads
 set end_iteration [expr {[info exists ::env(GSE_ROUTE_ITERATIONS)] ? $::env(GSE_ROUTE_ITERATIONS) : 64}]
 detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $end_iteration -verbose 1
 
+# Keep the route before the steps after it, so that a failure there costs no second route
+write_db $out/routed_unfilled.odb
+
 # The kit has no antenna rules; the check still runs
 check_antennas -report_file $out/antennas.rpt
 
-# Fill the gaps in the rows
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill the gaps in the rows, with fillers of each threshold voltage: the placer takes the implant of the neighbours
+# and stops (DPL-0050) where it has no filler for one
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 
