@@ -84,6 +84,10 @@ place: $(BUILD)/place/gse_placed.png
 $(BUILD)/place/gse_placed.png: $(BUILD)/place/placed.odb flow/image.tcl flow/shrink_image.py
 	$(OPENROAD) flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 
+# Picture of the routed block
+$(BUILD)/route/gse_routed.png: $(BUILD)/route/final.odb flow/image.tcl flow/shrink_image.py
+	GSE_IMAGE=route $(OPENROAD) flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
+
 # Static IR drop on the placed database
 $(KEYS)/ir.key: flow/ir.tcl $(SETUP) $(SDC_FUNC) $(BUILD)/place/placed.odb FORCE
 	$(update_key)
@@ -184,7 +188,7 @@ function:
 
 # Sign-off of the block rebuilt to GDS with its ECO: the sign-off command in every mode, recorded in runs/signoff.csv,
 # then the project's own checks on the same layout. Every part runs, and the target fails if any part failed.
-signoff: views $(BUILD)/route/gse_congestion.png
+signoff: views $(BUILD)/route/gse_congestion.png $(BUILD)/route/gse_routed.png
 	status=0; \
 	signoff run signoff/gse.toml --out build/signoff/full --record || status=1; \
 	$(MAKE) -k check-clocks check-final scan-sim reset-sim BUILD=$(BUILD) NETLIST=$(BUILD)/route/gse.v \

@@ -89,7 +89,7 @@ proc violations_by_unit {file} {
   close $handle
 }
 
-# Cells, area, threshold flavours and utilization
+# Cells, area, threshold flavours and utilization, fillers left out
 proc design_figures {} {
   set block [ord::get_db_block]
   set cells 0
@@ -100,6 +100,8 @@ proc design_figures {} {
     set master [$inst getMaster]
     set size [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $size}]; continue }
+    # Fillers hold no logic: counted, they would read as 97% utilization on the routed block
+    if {[$master getType] eq "CORE_SPACER"} continue
     incr cells
     set area [expr {$area + $size}]
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }

@@ -175,21 +175,126 @@ its first iteration, at up to 48.6 GB resident and 7 GB of swap::
    [INFO DRT-0199]   Number of violations = 84528.
    [INFO DRT-0195] Start 1st optimization iteration.
 
-It was in its second iteration when this record was written, with no end in
-sight within the session: at 84,528 violations after the first iteration,
-the search-and-repair iterations that follow are the bulk of the route. No
-routed database, GDS or sign-off run exists yet for run 16.
+It was in its second iteration when the session ended, which stopped it.
+
+The third detailed route, on the same database and 14 threads, ran the
+router's first iteration alone (``GSE_ROUTE_ITERATIONS=0``), so that a routed
+database exists within a session: 7 minutes of pin access and 74 of routing,
+peak 47.8 GB (with under 4 GB of swap in use). The router repeats exactly at
+a fixed thread count: it ended with the same 84,528 violations as the second
+route. By type and layer::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    729      0    256      0     49      0     74      0
+   EOL                  0   2944      0   1024      0    383      0     19      0     12      0      2
+   Metal Spacing      553   4176      0   5785      0   2158      0    549      0    436      0    109
+   NS Metal             0     21      0      1      0      8      0      5      0     17      0     23
+   Recheck             22   6587      0   4127      0   1093      0    179      0     41      0      6
+   Rect Only            0   5382      0   2319      0   3264      0   7469      0   1087      0    242
+   Short                0   6588    239   2790     37    809     13    112     10    262     10     35
+   eolKeepOut           0  16634      0   3646      0   1962      0    157      0     62      0     11
+
+Half of them (47,332) are on M2, where the cells' pins are reached: the
+end-of-line keep-out, shorts and spacing there come from the pin density of
+175,464 cells in 46,378 um2 more than from the global route, which had no
+overflow. The route has 1,169,503 um of wire (M3 463,857 um, M4 277,411 um,
+M2 248,345 um) and 1,867,484 vias.
+
+Filler placement after the route then stopped, and the route was lost with
+it, since the stage wrote its database only at the end::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The hold delay cells are RVT, and the stage offered only the LVT fillers.
+The stage now writes ``routed_unfilled.odb`` straight after the router, and
+fills with the fillers of all three threshold voltages; on the global route
+database that placed 614,277 fillers with ``check_placement`` clean. The
+fourth route (flow f8246de) ran the same single iteration: 4,723 s in all,
+peak 49.0 GB resident, the same 84,528 violations, no antenna violation from
+``check_antennas`` (the kit has no antenna rules) and 614,277 fillers.
+
+Run 16: ECO, views and the project's checks
+-------------------------------------------
+
+The ECO stage (``flow/eco.tcl``, 474 s, 5.1 GB) extracted the routed wires
+with the kit's rules and timed them at SS and FF in one session::
+
+   gse: route/routed.summary: setup_wns_core_clk_ps 20.1, setup_wns_port_clk_ps 84.8, hold_wns_ps -30.0
+   gse: hold round 0: 574 endpoints under 0 ps, 583 cells swapped to RVT
+   gse: hold round 1: 522 endpoints under 0 ps, 315 cells swapped to RVT
+   gse: hold round 2: 397 endpoints under 0 ps, 7 cells swapped to RVT
+   gse: slew: 26 drivers of pins over the limit, 26 swapped to SLVT
+   gse: route/final.summary: setup_wns_core_clk_ps 20.1, setup_wns_port_clk_ps 84.8, hold_wns_ps -17.8
+
+Setup on the extracted route reads 230 ps better than on the global route
+estimate (-209.2 ps). That estimate and the extraction were not compared
+path by path; a route with 84,528 violations, shorts among them, is no fair
+measure of wire load, so this figure is not taken as closure. The stage
+summary counts the fillers in its cell count and utilization (789,741 cells,
+97.2%); without them the block has 175,464 cells, as at global route.
+
+Extraction (``flow/extract.tcl``, 163 s) gave the SPEF and the abstract LEF,
+the three timing views took a session each, and KLayout streamed the GDS
+(337 MB) with the fakeram cells left empty. The project's own checks on the
+routed database and netlist (``make check-clocks check-final scan-sim
+reset-sim``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - clock slew, 60 ps at every clock pin
+     - fail in all 12 corner and mode sessions
+     - core_clk worst 643.1 ps at SS (clkbuf_leaf_172_core_clk_regs/A,
+       120 pins over); port_clk 256.2 ps at SS (29 pins over); at FF 615.5
+       and 228.1 ps
+   * - skew, 80 ps a domain
+     - fail in all 12
+     - core_clk 283.1 ps late at SS (insertion 439.4 to 722.5 ps);
+       port_clk 141.6 ps (153.5 to 295.1 ps)
+   * - clock trunk on M6 and M7, 95% of length
+     - fail
+     - 82.0% of 11,082.7 um on 281 trunk nets (M5 652.2, M4 626.4, M3
+       455.4, M2 264.3 um)
+   * - SLVT share, 35% of cells
+     - pass
+     - 2.8% of 170,097 cells
+   * - utilization of the core less the keep-out
+     - recorded
+     - 59.7% (+7.7 points from the floorplan's 52%)
+   * - keep-out empty on M1 to M7, routing layers, pin sides, macros
+     - pass
+     - 171,727 nets wired, none unwired, none above M7
+   * - scan shift simulation
+     - pass
+     - 16 chains, 22,832 flops, 2,512 bits checked at scan_out over 1,583
+       shift cycles
+   * - four-state reset simulation
+     - pass
+     - 10 control outputs known from edge 4 of their clock
+
+The worst clock slews stand at the inputs of leaf buffers, at the ends of
+trunk nets: clkbuf_leaf_172 and 171 hang on ``clknet_6_29_0_core_clk_regs``,
+which a BUFx12f at (108.7, 121.2) um drives to 14 leaf buffers up to 35 um
+away, on the trunk rule. The placement estimate of the same net showed no
+slew miss. Why its slew reached 643 ps on this route was not traced: the
+route with its 84,528 violations, the 18% of trunk length below M6 and the
+extraction are the candidates.
 
 Next run
 --------
 
-- Start detailed routing from ``build/flow/route/grt.odb`` of run 16 at the
-  start of a session, since the route alone may take most of one. A cap on
-  the router's iterations gives a routed database with its violations
-  counted, which the first full pass may accept.
-- Fewer cells before routing: the 712 hold chains at global route and the
-  11,977 cells of hold padding at the tree follow from about 490 ps of clock
-  insertion, derated; a shallower tree (fewer levels, the root nearer the
-  register mass) cuts both hold padding and the setup loss.
-- Setup repair after the tree on the slow corner alone, which was not tried:
-  with both corners loaded it did not finish a pass in 20 minutes.
+- The route must converge inside a session: iteration 0 alone takes 74
+  minutes and 49 GB, and leaves 84,528 violations, half on M2 at the cells'
+  pins. Judged at global route and on the first iteration's violation
+  count: a larger global-route adjustment on M2 and M3, so that fewer guides
+  run there; fewer cells (the 12,689 hold cells follow from the tree's
+  insertion delay); and a probe of cell padding on the densest rows.
+- The clock tree: skew reads 283 ps on the routed block against about 105 ps
+  on the placement estimate, with 643 ps of slew at leaf buffer inputs. Trace
+  the worst trunk net (``clknet_6_29_0_core_clk_regs``) on the route before
+  any change, then build a shallower tree with the root nearer the register
+  mass, which also cuts hold padding.
+- Setup repair after the tree on the slow corner alone, which was not tried.

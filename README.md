@@ -10,23 +10,22 @@ element writes a cycle, with byte masks and an atomic opcode. The block `gse`
 is closed flat on ASAP7 at a long-life grade, with core_clk at 1.1 GHz,
 port_clk at 1.2 GHz and 11 SRAM macros.
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
 The block is **not signed off**. The RTL is frozen at commit 84b5c76, with an
 outline of 304.56 x 152.28 um for the core and 306.72 x 154.44 um for the die
 (47,370 um2), sized at 52% starting utilization of the core less the
-keep-out (`doc/plan.rst`, Floorplan). Run 16 takes the frozen RTL through
-placement, the clock tree, hold padding and a global route with no overflow
-(`runs/routing.rst`, with the congestion map in `runs/congestion.png`). Its
-detailed route needs more memory than the machine's 47 GB (the first
-attempt was killed at 45.8 GB); with a 32 GB swap file it was running when
-this was committed, so there is no routed database, GDS, hand-off view or
-full `signoff run` yet. Timing is not met after the clock tree: the derated
-insertion delay of about 490 ps costs the long paths about 100 ps. The block
-is three and a half times its planned size. Open items, each with its
-figure, are in `signoff/pending`; the runs are in `runs/runs.csv`, with
-records in `runs/`. The block is one flat level, so its own timing is the
-flat timing.
+keep-out (`doc/plan.rst`, Floorplan). Run 16 is the first full pass: the
+frozen RTL through placement, the clock tree, hold padding, a global route
+with no overflow, a detailed route of one router iteration (84,528 router
+violations left, since the whole route does not fit a session), the ECO, the
+GDS and hand-off views, and `signoff run` in all four modes at SS, TT and FF
+(`runs/routing.rst`, `runs/signoff.csv`). The sign-off verdict is OPEN:
+every miss is listed in `signoff/pending` with its figure. The largest are
+the route's own violations (DRC and shorts), clock slew and skew, and the
+clock trunk layers. The block is three and a half times its planned size.
+The runs are in `runs/runs.csv`, with records in `runs/`. The block is one
+flat level, so its own timing is the flat timing.
 
 ## Targets and measured results
 
