@@ -283,6 +283,64 @@ slew miss. Why its slew reached 643 ps on this route was not traced: the
 route with its 84,528 violations, the 18% of trunk length below M6 and the
 extraction are the candidates.
 
+Run 16: sign-off
+----------------
+
+``signoff run signoff/gse.toml --record`` on the routed block with its ECO,
+all four modes at SS, TT and FF, 14 cores (build/signoff/full). Verdicts
+and the figures of the misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - lock, size, design, bench, coverage, mutants
+     - pass
+     - bench 15 of 15; mutants with the same three survivors as before
+   * - antenna, structure, equiv, placement, gatesim, grid, parasitics,
+       corners
+     - pass but for their stale pending rows, removed since
+     - the kit has no antenna rules; equiv compared with scan_en = 0
+   * - drc
+     - open, 2 of 34 items pass (100 of 496 windows drawn)
+     - M3.S.6 3,752, M2.S.6 707, M4.S.1 348, M4.AUX.3 290 markers; 54
+       database shapes on M2 near the south edge missing from the GDS
+   * - lvs (metal and vias traced to the cells' pins; the kit has no deck)
+     - open, 5 of 7
+     - 3,796 shorts, VDD to VSS among them
+   * - rtl (final netlist against the RTL)
+     - open, 3 of 6
+     - 12 outputs, 2,326 of 22,808 registers and 4 macro inputs not proved;
+       81 RTL and 74 netlist registers without a partner
+   * - electrical
+     - open, 13 of 25
+     - slew over 100 ps at 9,242 pins at SS (worst 643.1 ps at a clock leaf
+       buffer), 182 at TT, 139 at FF
+   * - slack
+     - open, 60 of 72
+     - setup at SS -296.3 ps in func (1,669 endpoints), -217.7 ps in
+       func_bol, -11.5 ps at TT; hold -115.7 ps at FF and -54.9 ps at TT
+       into a reorder macro's write enable (929 endpoints at FF; estimates
+       on the typical fakeram views)
+
+The sign-off's setup figure (-296.3 ps at SS) is 316 ps worse than the ECO
+stage's own reading of the same route (+20.1 ps); the ECO stage's extraction
+and multi-corner session were not compared with the sign-off's path by
+path. The rtl misses follow from registers that synthesis merged or
+re-encoded (the context state machines, ``host_wr_op``), which leave the
+proof without partners; the synthesized and final netlists are equivalent
+(equiv passes, with scan_en held at 0 and the scan outputs left out).
+
+The run had not ended when the session landed, 2.7 hours after it started:
+crossings, macros, routing, power, ir, sdc, constrained, exceptions and
+clocks had not reported, the constraint audit of the shift mode at SS had
+run for over 45 minutes on one core with three more modes queued behind it,
+and so there is no verdict and no ``runs/signoff.csv`` record for run 16.
+The figures above are the run's own lines as printed; their reports are in
+build/signoff/full of that run, which is not committed.
+
 Next run
 --------
 

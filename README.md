@@ -20,10 +20,13 @@ frozen RTL through placement, the clock tree, hold padding, a global route
 with no overflow, a detailed route of one router iteration (84,528 router
 violations left, since the whole route does not fit a session), the ECO, the
 GDS and hand-off views, and `signoff run` in all four modes at SS, TT and FF
-(`runs/routing.rst`, `runs/signoff.csv`). The sign-off verdict is OPEN:
-every miss is listed in `signoff/pending` with its figure. The largest are
-the route's own violations (DRC and shorts), clock slew and skew, and the
-clock trunk layers. The block is three and a half times its planned size.
+(`runs/routing.rst`). That run had reported 21 of its checks, and no verdict
+or `runs/signoff.csv` record, when this was committed: its constraint audit
+had run over 45 minutes on its first mode. Every miss it printed is listed
+in `signoff/pending` with its figure, as are the checks it had not reached.
+The largest are the route's own violations (DRC and shorts), setup at SS
+(-296.3 ps), hold at FF (-115.7 ps), clock slew and skew, and the clock
+trunk layers. The block is three and a half times its planned size.
 The runs are in `runs/runs.csv`, with records in `runs/`. The block is one
 flat level, so its own timing is the flat timing.
 
@@ -45,7 +48,16 @@ flat level, so its own timing is the flat timing.
 | Utilization of the core less the keep-out | 52% at floorplan | 57.0% after placement repair, 60.0% at global route | run 16 |
 | SLVT share | at most 35% of cells | 2.7% | run 16 |
 | Static IR drop on the placed database, estimate | at most 2% a rail | 1.59% VDD, 1.89% VSS | make ir on the placed trial, runs/ir_grid.rst |
-| Routed timing, clock slew, skew and trunk layers, DRC, LVS, power, IR | see the specification | not measured: the detailed route of run 16 had not finished | run 16 |
+| Detailed route violations | none | 84,528 after the router's first iteration, the only one run | run 16, f8246de |
+| Setup slack at SS, func / func_bol (extracted route, sign-off) | not negative | -296.3 / -217.7 ps (TT func -11.5 ps) | run 16, f8246de |
+| Hold slack at FF and TT (sign-off) | not negative | -115.7 ps at FF, -54.9 ps at TT, into a reorder macro's write enable (estimate) | run 16, f8246de |
+| Clock slew, every clock pin | at most 60 ps | 643.1 ps (core_clk, SS) | run 16, make check-clocks |
+| Clock skew a domain | at most 80 ps | 283.1 ps core_clk, 141.6 ps port_clk (SS) | run 16, make check-clocks |
+| Clock trunk length on M6 and M7 | at least 95% | 82.0% | run 16, make check-clocks |
+| Routed utilization, SLVT share, keep-out, pin sides, macros | as planned | 59.7%, 2.8%, all pass | run 16, make check-final |
+| Scan shift through 16 chains, four-state reset | pass | pass on the routed netlist | run 16, make scan-sim reset-sim |
+| DRC, LVS (traced), RTL against netlist | clean | open: 32 of 34 DRC items, 3,796 shorts, 2,326 registers not proved | run 16, signoff run |
+| Power, IR drop, crossings, constraint audit | see the specification | not reported: the full run had not ended when this was committed | run 16, signoff run |
 
 Every figure that rests on the fakeram macro views is an estimate, because
 those views are a single typical abstract.
@@ -86,8 +98,10 @@ check-clocks`, `make check-final`, `make scan-sim`, `make reset-sim`, each
 with a `-cases` target that runs its bad inputs. `make signoff` rebuilds the
 block to GDS, runs `signoff run signoff/gse.toml` in every mode with
 `--record`, then the project's own checks, and fails if any part fails. It
-takes hours and runs outside CI. Detailed routing alone takes over 50 GB
-of memory at 14 threads (RAM and swap together). Build results go to
+takes hours and runs outside CI. The detailed router's first iteration
+alone takes 79 minutes and 49 GB of memory at 14 threads, so the machine
+needs swap beside its 47 GB; run 16 was routed with
+`GSE_ROUTE_ITERATIONS=0`. Build results go to
 `build/`, which you can make a link to a cache folder.
 
 The fakeram Liberty files charge about 3 mW of clock power to each macro pin.
