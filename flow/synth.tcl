@@ -17,8 +17,9 @@ foreach file $::env(GSE_RTL) {
 }
 hierarchy -check -top $design
 
-# Elaborate and optimize, hierarchy kept
-synth -top $design -run :fine
+# Elaborate and optimize, hierarchy kept. State machines keep their encoding: recoded, the context states had no
+# register of the RTL's name, and the RTL check left 2,326 registers unproved on run 16.
+synth -top $design -run :fine -nofsm
 chformal -remove
 delete t:\$print
 

@@ -357,8 +357,19 @@ module gse_iter #(
     wire [12:0] packet_elements_max = picked_elements_max;
     wire        packet_fits = (picked_left[47:13] == 35'd0) & (picked_left[12:0] <= packet_elements_max);
     wire [12:0] packet_elements = packet_fits ? picked_left[12:0] : packet_elements_max;
-    wire [11:0] packet_bytes = packet_elements[11:0] << picked_size;
-    wire [6:0]  packet_beats = packet_bytes[11:5] + {6'd0, (packet_bytes[4:0] != 5'd0)};
+
+    // Size a short last packet and a full one side by side, and select once the compare is done. The
+    // compare, the shift and the beat count in a row missed the core period at the slow corner.
+    wire [11:0] left_bytes = picked_left[11:0] << picked_size;
+    wire [11:0] full_bytes = packet_elements_max[11:0] << picked_size;
+    wire [6:0]  left_beats = left_bytes[11:5] + {6'd0, (left_bytes[4:0] != 5'd0)};
+    wire [6:0]  full_beats = full_bytes[11:5] + {6'd0, (full_bytes[4:0] != 5'd0)};
+    wire [2:0]  left_count = (picked_left[12:2] != 11'd0) ? 3'd4 : picked_left[2:0];
+    wire [2:0]  full_count = (packet_elements_max[12:2] != 11'd0) ? 3'd4 : packet_elements_max[2:0];
+    wire [11:0] packet_bytes = packet_fits ? left_bytes : full_bytes;
+    wire [6:0]  packet_beats = packet_fits ? left_beats : full_beats;
+    wire [2:0]  open_count = packet_fits ? left_count : full_count;
+    wire        packet_short = packet_fits ? (picked_left[12:0] <= 13'd4) : (packet_elements_max <= 13'd4);
     wire        compute_open = compute & pick_live;
 
     assign header_context = pick_context;
@@ -408,9 +419,9 @@ module gse_iter #(
         if (compute_open) begin
             prep_context <= pick_context;
             prep_elements <= packet_elements;
-            prep_count <= (packet_elements[12:2] != 11'd0) ? 3'd4 : packet_elements[2:0];
-            prep_lanes <= lane_mask((packet_elements[12:2] != 11'd0) ? 3'd4 : packet_elements[2:0]);
-            prep_last <= (packet_elements <= 13'd4);
+            prep_count <= open_count;
+            prep_lanes <= lane_mask(open_count);
+            prep_last <= packet_short;
             prep_desc_last <= packet_fits;
             hdr_route <= picked_route;
             hdr_id <= picked_id;

@@ -51,7 +51,7 @@ module gse_unpacker #(
     output reg  [243:0]            host_wr_addr,
     output reg  [255:0]            host_wr_data,
     output reg  [31:0]             host_wr_mask,
-    output reg  [15:0]             host_wr_op,
+    output wire [15:0]             host_wr_op,
     input  wire [3:0]              host_wr_credit,
 
     // Events for the command unit
@@ -375,6 +375,15 @@ module gse_unpacker #(
             host_wr_valid <= {4{wr_valid}} & wr_lanes & ~wr_skip;
     end
 
+    // One opcode register serves the four lanes, which carry the same operation. Synthesis merged four
+    // copies into one and left the lane outputs without a register of their own name.
+    reg  [3:0]  write_op;
+
+    always @(posedge clk)
+        write_op <= wr_opcode;
+
+    assign host_wr_op = {4{write_op}};
+
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_lane
             wire [2:0] offset = wr_addr[64*k +: 3];
@@ -383,7 +392,6 @@ module gse_unpacker #(
                 host_wr_addr[61*k +: 61] <= wr_addr[64*k + 3 +: 61];
                 host_wr_data[64*k +: 64] <= write_elements[64*k +: 64] << {offset, 3'd0};
                 host_wr_mask[8*k +: 8] <= size_mask << offset;
-                host_wr_op[4*k +: 4] <= wr_opcode;
             end
         end
     endgenerate
