@@ -98,7 +98,7 @@ ir: $(BUILD)/ir/ir.summary
 
 # Clock trees, macro clock pins on the register tree, trunk rule, repair at both corners
 CORNERS_TCL := flow/corners.tcl flow/report.tcl flow/hold.tcl flow/balance.tcl
-$(KEYS)/cts.key: flow/cts.tcl flow/cts_repair.tcl $(CORNERS_TCL) $(SETUP) $(SDC_FUNC) $(BUILD)/place/placed.odb FORCE
+$(KEYS)/cts.key: flow/cts.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/vt_swap.tcl $(CORNERS_TCL) $(SETUP) $(SDC_FUNC) $(BUILD)/place/placed.odb FORCE
 	$(update_key)
 $(BUILD)/cts/cts.odb: $(KEYS)/cts.key
 	@mkdir -p $(@D)
@@ -128,7 +128,7 @@ $(BUILD)/route/routed.odb: $(KEYS)/route.key
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -40 $(@D)/route.log; exit 1; }
 
 # Hold and slew ECO on extracted wires, then the netlist, DEF and SDC
-$(KEYS)/eco.key: flow/eco.tcl $(CORNERS_TCL) $(SETUP) $(SDC_FUNC) $(BUILD)/route/routed.odb FORCE
+$(KEYS)/eco.key: flow/eco.tcl flow/vt_swap.tcl $(CORNERS_TCL) $(SETUP) $(SDC_FUNC) $(BUILD)/route/routed.odb FORCE
 	$(update_key)
 $(BUILD)/route/final.odb: $(KEYS)/eco.key
 	$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -40 $(@D)/eco.log; exit 1; }
@@ -192,7 +192,7 @@ signoff: views $(BUILD)/route/gse_congestion.png $(BUILD)/route/gse_routed.png
 	status=0; \
 	signoff run signoff/gse.toml --out build/signoff/full --record || status=1; \
 	$(MAKE) -k check-clocks check-final scan-sim reset-sim BUILD=$(BUILD) NETLIST=$(BUILD)/route/gse.v \
-	  CHAINS=$(BUILD)/place/scan_chains.txt || status=1; \
+	  CHAINS=$(BUILD)/cts/scan_chains.txt || status=1; \
 	exit $$status
 
 # Test command of the README, run by CI

@@ -425,3 +425,22 @@ the flow. Each stays listed until a run shows it gone.
        (killed at 45.8 GB, 60% through its first iteration).
      - The machine has a 32 GB swap file. A route on fewer threads, or a
        smaller block, was not tried.
+   * - The macros' clock pins, hung on the input net of a leaf buffer, made
+       that trunk net a leaf net to the global router, which routed it on M2
+       to M4 with the double rule: 643 ps of clock slew and 305.6 ps through
+       one leaf buffer at SS.
+     - The macro clock pins join the output net of the nearest leaf buffer.
+       Run 17 checks the tree again.
+   * - The routed ECO stage timed the route without parasitics: extraction
+       fills the database, and the timer reads none until a SPEF is read.
+     - The stage writes the SPEF and reads it into both corners.
+   * - KLayout's DEF reader joins M2 paths whose end segment is shorter
+       than half the wire width, and 54 database shapes were not covered in
+       the GDS.
+     - Open. The converged route of a later run is expected to have fewer
+       such ends; no fix is in place.
+   * - Scan chains stitched by location before the tree crossed between
+       leaf nets at 16,049 of 22,832 shift paths, and 6,789 scan inputs
+       took hold buffers.
+     - The chains are threaded again leaf by leaf after the tree (1,834
+       crossings on the run 16 tree).

@@ -162,6 +162,14 @@ in the CI flow after global placement, so that the chain check has chains to
 read. SDFH has only a QN output, so every chain inverts at each stage, and the
 scan shift simulation accounts for the chain's parity.
 
+Once the clock tree is built, each chain is threaded again through the same
+flops, leaf buffer by leaf buffer, so that a shift path crosses from one leaf
+net to another only where the chain moves on to the next leaf. Its ends,
+length and domain stay as stitched. On the run 16 placement this cut the shift
+paths between leaf nets from 16,049 to 1,834, and those paths are the ones
+that need hold buffers. The flow writes the final chain record to
+``build/flow/cts/scan_chains.txt``, which the scan shift simulation reads.
+
 No chain ends on a synchronizer's first stage, because that stage must feed
 only the next stage in functional mode, and a scan-out port is not cut by the
 ``scan_en`` case analysis. Clock gates are ICG cells behind ``gse_icg``, with
@@ -551,15 +559,20 @@ The flow therefore measures, after the tree is built, the mean clock arrival
 at the registers behind each gate, and delays each gate that is early by more
 than 15 ps with buffers ahead of its clock pin. The macros' clock pins are
 taken off the clock nets before the tree is built and then joined to the
-input net of the nearest leaf buffer of their own clock. A buffer of their
-own beside each macro made them about 70 ps later than the registers.
+output net of the nearest leaf buffer of their own clock, as a register is. A
+buffer of their own beside each macro made them about 70 ps later than the
+registers. Joined to the input net of a leaf buffer (run 16), they turned that
+trunk net into a leaf net for the global router, which routed it on M2 to M4
+with the trunk rule, and the far leaf buffer saw 643 ps of clock slew at SS.
 
 Threshold voltages
 ------------------
 
 LVT is the base flavour for flops, clock buffers and logic. SLVT is used on
 critical paths only, such as the three single-cycle loops and the port paths,
-and stays at or under 35% of cells. RVT is used for hold buffers and may be
+and stays at or under 35% of cells. After the tree, and again in the ECO on
+the routed block, the slowest cells of each failing setup path are swapped to
+their SLVT twins, which share footprint and pins. RVT is used for hold buffers and may be
 used for logic with slack to spare.
 
 Timing budgets

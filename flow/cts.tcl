@@ -69,8 +69,10 @@ proc tree_root {inst} {
   }
 }
 
-# Hang each macro clock pin on the input net of the nearest leaf buffer of its own clock, ahead of any clock gate, so
-# that the macro is clocked as the registers are. A buffer of its own beside the macro made it 70 ps late.
+# Hang each macro clock pin on the output net of the nearest leaf buffer of its own clock, ahead of any clock gate, so
+# that the macro is clocked as the registers are. A buffer of its own beside the macro made it 70 ps late. On the leaf
+# buffers' input net (run 16) the macro pins made that net a leaf net to the global router, which took it off M6 and
+# M7 onto M2 to M4 with the trunk rule, and its far leaf buffer saw 643 ps of slew at SS.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} continue
@@ -92,9 +94,13 @@ foreach pin $macro_clock_pins {
     }
   }
   if {$best eq ""} { utl::error FLW 1 "no leaf buffer of $clock for [[$iterm getInst] getName]" }
-  $iterm connect [[$best findITerm A] getNet]
+  $iterm connect [[$best findITerm Y] getNet]
   note "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$best getName], [format %.1f [um $best_distance]] um away"
 }
+
+# Thread the scan chains leaf by leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+restitch_chains $scan_chains [dbu 20.0] $build/place/scan_chains.txt $out/scan_chains.txt
 
 # Bring early gated branches level with the register tree of each clock
 set_propagated_clock [all_clocks]
@@ -117,6 +123,16 @@ foreach net [sta::find_all_clk_nets] {
 }
 note "$trunks trunk nets on the double rule"
 
-# Legalize the tree buffers
+# Legalize the tree buffers, with room around the clock gates and the large tree buffers. The gates of one vector word
+# sit together for all eight contexts, and in run 17 five gates and their root buffers within 2 um left a global cell
+# at 214 of its 23 tracks.
+set clock_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(ICGx|BUFx12f_)} [$master getName]]} { lappend clock_masters [$master getName] }
+  }
+}
+set_placement_padding -masters $clock_masters -left 10 -right 10
 detailed_placement
+set_placement_padding -masters $clock_masters -left 0 -right 0
 write_db $out/built.odb

@@ -9,29 +9,19 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
 set out $build/route
 open_routed_stage $out/routed.odb
 set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
 
-# Time on extracted wires at both corners
+# Time on extracted wires at both corners. Extraction fills the database only, and timing sees its parasitics once the
+# SPEF is read into each corner: without that, run 16 was timed here with no wire load (+20.1 ps of setup slack at SS,
+# where sign-off read -296.3 ps on the same route).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $out/eco.spef }
 report_stage $out routed extracted
-
-# Name of a cell's twin in another flavour (L, SL or R), or "" where the cell has none
-proc flavour_twin {master tag} {
-  if {![regsub {_ASAP7_75t_(L|SL|R)$} $master "_ASAP7_75t_$tag" twin]} { return "" }
-  if {$twin eq $master || [[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
-  return $twin
-}
-
-# Swap one instance to another flavour; returns 1 where it did
-proc swap_flavour {inst tag} {
-  set twin [flavour_twin [[$inst getMaster] getName] $tag]
-  if {$twin eq ""} { return 0 }
-  replace_cell [$inst getName] $twin
-  return 1
-}
 
 # Hold: for each endpoint under the margin at the fast corner, swap up to two cells of its data path, nearest the
 # endpoint first, to RVT, where each keeps setup slack over the guard at the slow corner
@@ -95,6 +85,8 @@ proc slew_swaps {} {
 
 set hold_margin 0
 set setup_guard 40
+set hold_guard 15
+setup_swaps 0 $hold_guard 4 3
 hold_swaps $hold_margin $setup_guard 3
 slew_swaps
 report_stage $out final extracted

@@ -10,7 +10,12 @@ open_routed_stage $build/cts/cts.odb
 
 # Signals on M2 to M7. The clock layers apply only to the nets that drive tree buffers, which puts the trunks on M6 and M7.
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# Keep room on M2 and M3 for pin access. With 0.25 on every layer, run 16's global route used 53% of M2 and 55% of M3
+# but 15% of M6 and 2% of M7, and 47,332 of the detailed router's 84,528 violations after its first pass were on M2.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
 
 # Route and read congestion. Pin access is left to the detailed router, which computes it again: run 15 spent 17.5
 # minutes in it ahead of global routing. The router takes the double rule off a congested trunk net only after its
@@ -39,57 +44,18 @@ if {$overflow > 0} {
   utl::error FLW 3 "global route left $overflow overflowing global cells ($out/congestion.rpt)"
 }
 
-# Pad the pins that the routed estimate finds under the hold margin at the fast corner. Each insertion on routed
-# parasitics reroutes its nets (repair_design made no progress in 26 minutes here), so the misses are read on the
-# routed estimate and the chains are inserted on placement parasitics, sized by the routed miss. Slew was repaired after
-# the tree.
-proc pad_pins {cells misses most} {
-  lassign $cells delay_cell delay_step buffer step
-  set added 0
-  foreach miss $misses {
-    lassign $miss name deficit
-    set pin [get_pins $name]
-    set iterm [sta::sta_to_db_pin $pin]
-    set delays [expr {int(floor($deficit / $delay_step))}]
-    set rest [expr {$deficit - $delays * $delay_step}]
-    if {$rest > 2 * $step} {
-      incr delays
-      set rest 0
-    }
-    set buffers [expr {$rest > 0 ? int(ceil($rest / $step)) : 0}]
-    set chain [lrange [concat [lrepeat $delays $delay_cell] [lrepeat $buffers $buffer]] 0 [expr {$most - 1}]]
-    set count [llength $chain]
-    lassign [$iterm getAvgXY] found x1 y1
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      set x0 $x1
-      set y0 $y1
-    } else {
-      lassign [$driver getAvgXY] found x0 y0
-    }
-    for {set i 0} {$i < $count} {incr i} {
-      set share [expr {($i + 1) / double($count + 1)}]
-      set net [$iterm getNet]
-      insert_buffer -buffer_cell [lindex $chain $i] -net [$net getName] -load_pins [list $name] \
-        -location [list [um [expr {$x0 + ($x1 - $x0) * $share}]] [um [expr {$y0 + ($y1 - $y0) * $share}]]] \
-        -buffer_name route_hold_$added -net_name route_hold_${added}_net
-      incr added
-    }
-  }
-  return $added
-}
-
+# Pad the pins that the routed estimate finds under the hold margin at the fast corner, where the setup slack on that
+# estimate has room. Each insertion on routed parasitics reroutes its nets (repair_design made no progress in 26 minutes
+# here), so the misses are read on the routed estimate and the chains are inserted on placement parasitics, sized by the
+# routed miss. Slew was repaired after the tree.
 set hold_margin 5
-set misses {}
-foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $hold_margin] {
-  set pin [$path pin]
-  if {[get_property $pin is_port]} continue
-  lappend misses [list [get_full_name $pin] [expr {$hold_margin - [$path slack] * 1e12}]]
-}
-note "[llength $misses] pins under the $hold_margin ps hold margin on the routed estimate"
+set setup_guard 10
+set hold_cells {HB4xp67_ASAP7_75t_R 36.0 BUFx2_ASAP7_75t_R 14.0}
+set misses [hold_pins $hold_margin $setup_guard [lindex $hold_cells 3]]
+note "[llength $misses] pins to pad for the $hold_margin ps hold margin on the routed estimate"
 estimate_parasitics -placement
 global_route -start_incremental
-note "[pad_pins {HB4xp67_ASAP7_75t_R 36.0 BUFx2_ASAP7_75t_R 14.0} $misses 6] hold cells inserted"
+note "[pad_pins $hold_cells $misses 6 route_hold] hold cells inserted"
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
 if {[overflow_cells $out/congestion_repair_timing.rpt] > 0} {

@@ -1,60 +1,111 @@
-# Hold padding by buffers ahead of the failing pins
+# Hold padding by buffers on the short paths
 
-# Pad every data pin whose hold slack is under the margin with a chain of buffers at its input, in a few rounds. The
-# resizer's own hold repair took over 20 minutes at 155,000 cells without finishing its first pass, most of its
-# 19,000 endpoints being scan inputs between neighbouring flops, which need one buffer each and no search.
-# cells: a delay cell and a buffer, each with its delay at the fast corner (ps). A pin gets as many delay cells as its
-# miss holds whole, one more where the rest is over two buffers' delay, else buffers for the rest. With buffers alone, the
-# padding of run 14 added 19,298 cells, stacked where the index ring's inputs and the scan inputs meet.
-proc pad_hold {cells margin rounds most} {
+# Pins to pad for hold: for each endpoint under the margin at the fast corner, the pin of its path nearest the endpoint
+# whose setup slack at the slow corner covers the pad with the guard to spare, and the delay to add there (ps). Padded
+# at the endpoint alone, run 17's tree stage put a 113 ps delay cell on a setup path and left -205.6 ps. Where no pin
+# of the path has the room, the pin with the most setup slack takes what fits, and a miss of under a buffer is left.
+proc hold_pins {margin guard step} {
+  # Read every path's pins before any other query: a setup slack query invalidates the hold paths found
+  set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
+  set entries {}
+  foreach path $paths {
+    if {[get_property [$path pin] is_port]} continue
+    set deficit [expr {$margin - [$path slack] * 1e12}]
+    set inputs {}
+    set first 1
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {!$first && [regexp {^(SDF|DFF|ICG)} $master]} continue
+      lappend inputs $pin
+      set first 0
+    }
+    lappend entries [list $deficit $inputs]
+  }
+  unset paths
+
+  set chosen {}
+  foreach entry $entries {
+    lassign $entry deficit inputs
+    set best ""
+    set best_slack ""
+    foreach pin $inputs {
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack]} continue
+      if {$slack >= $deficit + $guard} {
+        set best $pin
+        set best_slack $slack
+        break
+      }
+      if {$best_slack eq "" || $slack > $best_slack} {
+        set best $pin
+        set best_slack $slack
+      }
+    }
+    if {$best eq ""} continue
+    set delay [expr {min($deficit, $best_slack - $guard)}]
+    if {$delay < $step} continue
+    set name [get_full_name $best]
+    if {![dict exists $chosen $name] || [dict get $chosen $name] < $delay} { dict set chosen $name $delay }
+  }
+  return [lmap {name delay} $chosen {list $name $delay}]
+}
+
+# Pad each pin with a chain: a delay cell for each whole delay_step of its miss, one more where the rest is over two
+# buffers' delay, else buffers for the rest, at most "most" cells, spread evenly from the net's driver to the pin.
+# cells: a delay cell and a buffer, each with its delay at the fast corner (ps). With buffers alone, the padding of
+# run 14 added 19,298 cells, stacked where the index ring's inputs and the scan inputs meet.
+proc pad_pins {cells misses most prefix} {
   lassign $cells delay_cell delay_step buffer step
-  set block [ord::get_db_block]
+  set added 0
+  foreach miss $misses {
+    lassign $miss name deficit
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
+    set delays [expr {int(floor($deficit / $delay_step))}]
+    set rest [expr {$deficit - $delays * $delay_step}]
+    if {$rest > 2 * $step} {
+      incr delays
+      set rest 0
+    }
+    set buffers [expr {$rest > 0 ? int(ceil($rest / $step)) : 0}]
+    set chain [lrange [concat [lrepeat $delays $delay_cell] [lrepeat $buffers $buffer]] 0 [expr {$most - 1}]]
+    set count [llength $chain]
+    lassign [$iterm getAvgXY] found x1 y1
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      set x0 $x1
+      set y0 $y1
+    } else {
+      lassign [$driver getAvgXY] found x0 y0
+    }
+    # Chains stacked at the pins of a macro or a dense unit could not be legalized
+    for {set i 0} {$i < $count} {incr i} {
+      set share [expr {($i + 1) / double($count + 1)}]
+      set net [$iterm getNet]
+      insert_buffer -buffer_cell [lindex $chain $i] -net [$net getName] -load_pins [list $name] \
+        -location [list [um [expr {$x0 + ($x1 - $x0) * $share}]] [um [expr {$y0 + ($y1 - $y0) * $share}]]] \
+        -buffer_name ${prefix}_$added -net_name ${prefix}_${added}_net
+      incr added
+    }
+  }
+  return $added
+}
+
+# Pad hold in a few rounds on the current parasitics. The resizer's own hold repair took over 20 minutes at 155,000
+# cells without finishing its first pass, most of its 19,000 endpoints being scan inputs between neighbouring flops,
+# which need one buffer each and no search.
+proc pad_hold {cells margin guard rounds most} {
+  set step [lindex $cells 3]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set padded 0
-    set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
-    foreach path $paths {
-      set pin [$path pin]
-      if {[get_property $pin is_port]} continue
-      set name [get_full_name $pin]
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq ""} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      set deficit [expr {$margin - [$path slack] * 1e12}]
-      set delays [expr {int(floor($deficit / $delay_step))}]
-      set rest [expr {$deficit - $delays * $delay_step}]
-      if {$rest > 2 * $step} {
-        incr delays
-        set rest 0
-      }
-      set buffers [expr {$rest > 0 ? int(ceil($rest / $step)) : 0}]
-      set chain [concat [lrepeat $delays $delay_cell] [lrepeat $buffers $buffer]]
-      set chain [lrange $chain 0 [expr {$most - 1}]]
-      set count [llength $chain]
-      # Spread the chain evenly from the driver to the pin. Chains stacked at the pins of a macro or a dense unit could
-      # not be legalized.
-      lassign [$iterm getAvgXY] found x1 y1
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        set x0 $x1
-        set y0 $y1
-      } else {
-        lassign [$driver getAvgXY] found x0 y0
-      }
-      for {set i 0} {$i < $count} {incr i} {
-        set share [expr {($i + 1) / double($count + 1)}]
-        set x [expr {$x0 + ($x1 - $x0) * $share}]
-        set y [expr {$y0 + ($y1 - $y0) * $share}]
-        set net [$iterm getNet]
-        insert_buffer -buffer_cell [lindex $chain $i] -net [$net getName] -load_pins [list $name] \
-          -location [list [um $x] [um $y]] -buffer_name hold_pad_$added -net_name hold_pad_${added}_net
-        incr added
-      }
-      incr padded
-    }
-    note "hold round $round: [llength $paths] pins under the margin, $padded padded, $added buffers so far"
-    if {$padded == 0} break
+    set misses [hold_pins $margin $guard $step]
+    set count [pad_pins $cells $misses $most hold_pad_${round}]
+    incr added $count
+    note "hold round $round: [llength $misses] pins padded with $count cells, $added cells so far"
+    if {$count == 0} break
   }
   return $added
 }

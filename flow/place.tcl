@@ -15,10 +15,11 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_mode -buffer_name input_s
 # Keep repair off the clock nets, which the tree builder buffers from the port
 foreach net [sta::find_all_clk_nets] { $net setDoNotTouch 1 }
 
-# Split tie fan-out and repair slew, capacitance and fan-out at the slow corner
+# Split tie fan-out and repair slew, capacitance and fan-out at the slow corner. The margin leaves room for routed
+# wires: repaired to the limit on placement parasitics, run 16 had 9,242 pins over 100 ps at SS once routed.
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup at the slow corner with the end-of-life derates, the worst tenth of the violating endpoints first
 repair_timing -setup -setup_margin $setup_margin -repair_tns 10

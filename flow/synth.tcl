@@ -17,6 +17,12 @@ foreach file $::env(GSE_RTL) {
 }
 hierarchy -check -top $design
 
+# Keep every flop, so that equal registers are not merged. Merged, they left the RTL check of run 16 registers without
+# a partner (host_wr_op, save_context, the top bits of the Gray pointers).
+yosys proc
+opt_clean
+yosys setattr -set keep 1 t:\$*dff*
+
 # Elaborate and optimize, hierarchy kept. State machines keep their encoding: recoded, the context states had no
 # register of the RTL's name, and the RTL check left 2,326 registers unproved on run 16.
 synth -top $design -run :fine -nofsm
@@ -63,7 +69,9 @@ set stat_args {}
 foreach lib [concat $lvt_libs [lmap m $macros {macro_lib $m}]] { lappend stat_args -liberty $lib }
 tee -q -o $out/cells_by_unit.txt stat -top $design -hierarchy {*}$stat_args
 
-# Flatten and write the netlist
+# Flatten and write the netlist. The flops lose their keep first, so that those whose loads were all cut away across
+# units go, as the constant pass bits of the index address pipeline do.
+yosys setattr -unset keep t:*
 flatten
 opt_clean -purge
 tee -o $out/stat.txt stat {*}$stat_args

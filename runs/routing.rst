@@ -229,7 +229,8 @@ with the kit's rules and timed them at SS and FF in one session::
 Setup on the extracted route reads 230 ps better than on the global route
 estimate (-209.2 ps). That estimate and the extraction were not compared
 path by path; a route with 84,528 violations, shorts among them, is no fair
-measure of wire load, so this figure is not taken as closure. The stage
+measure of wire load, so this figure is not taken as closure. It was later
+found to rest on no wire load at all (*Run 16: misses traced*). The stage
 summary counts the fillers in its cell count and utilization (789,741 cells,
 97.2%); without them the block has 175,464 cells, as at global route.
 
@@ -326,9 +327,8 @@ and the figures of the misses:
        on the typical fakeram views)
 
 The sign-off's setup figure (-296.3 ps at SS) is 316 ps worse than the ECO
-stage's own reading of the same route (+20.1 ps); the ECO stage's extraction
-and multi-corner session were not compared with the sign-off's path by
-path. The rtl misses follow from registers that synthesis merged or
+stage's own reading of the same route (+20.1 ps); the ECO stage had read no
+parasitics (*Run 16: misses traced*). The rtl misses follow from registers that synthesis merged or
 re-encoded (the context state machines, ``host_wr_op``), which leave the
 proof without partners; the synthesized and final netlists are equivalent
 (equiv passes, with scan_en held at 0 and the scan outputs left out).
@@ -340,6 +340,63 @@ run for over 45 minutes on one core with three more modes queued behind it,
 and so there is no verdict and no ``runs/signoff.csv`` record for run 16.
 The figures above are the run's own lines as printed; their reports are in
 build/signoff/full of that run, which is not committed.
+
+Run 16: misses traced
+---------------------
+
+Four of the misses above were traced on the run 16 databases in scratch
+sessions, and each has a fix in the flow of run 17.
+
+The 643 ps clock slew and most of the setup miss come from the macro clock
+pins. The tree stage hung the clock pins of two tracker macros on
+``clknet_6_29_0_core_clk_regs``, the input net of the leaf buffers near them.
+A register clock pin makes a net a leaf net to the global router, so this
+trunk net lost the M6 and M7 layer range but kept the double-width rule, and
+it was routed on M2 to M4::
+
+   clknet_6_29_0_core_clk_regs: M2 23.2, M3 42.2, M4 15.9, M5 3.6, M6 11.8 um
+   Pin capacitance: 106.175-108.235 (four macro pins of 25 fF)
+   clkbuf_leaf_171_core_clk_regs/Y (BUFx8_ASAP7_75t_L)  delay 305.6 ps
+
+At SS that leaf buffer alone takes 305.6 ps, so every register under leaves
+166 to 181 is clocked about 270 ps late. The worst setup path launches there
+(``u_iter.picked_left``) and is captured on a normal leaf. The trunk nets
+with macro pins hold 557 um of the 1,990 um of trunk wire below M6. The macro
+clock pins now join the output net of the nearest leaf buffer, as registers
+do.
+
+The ECO stage timed the route without its wires. ``extract_parasitics`` fills
+the database, and OpenSTA sees the parasitics only once a SPEF is read. In a
+scratch session on the final database::
+
+   after extract_parasitics:  clknet_6_29_0_core_clk_regs  Wire capacitance: 0.000
+   after read_spef:           Wire capacitance: 12.092
+
+So the stage's +20.1 ps of setup slack and its hold swaps rested on
+wire-less nets, and its rows in ``runs/runs.csv`` are marked so. The stage now
+writes the SPEF and reads it into each corner. Read so at SS alone, the final
+database gives -296.3 ps, the sign-off figure.
+
+The 54 shapes missing from the GDS are M2 wire ends. KLayout's DEF reader
+joined 115 M2 paths whose first or last segment is shorter than half the wire
+width (``Joining path (or parts of it) because of short-edged begin or end
+segments`` in ``gds.log``), and the joined path does not cover the database's
+rectangle exactly. The printed locations were sorted by y, so the five named
+lie near the south edge; the others were not listed. No fix is in place yet.
+
+Of the 12,689 hold cells, 6,789 chains end on a scan input (SI), 1,538 on a
+flop's D pin and the rest on macro inputs. The chains were stitched by
+location before the tree existed, and 16,049 of the 22,832 shift paths ran
+between two leaf nets. The tree stage now threads each chain again through
+the same flops leaf by leaf, which leaves 1,834 such paths on the run 16
+tree.
+
+The global route also left the upper layers nearly empty, which crowds the
+pin layers::
+
+   M2  53.07%   M3  55.32%   M4  34.31%   M5  16.86%   M6  15.37%   M7  2.36%
+
+The adjustment is now 0.5 on M2, 0.4 on M3 and 0.2 above.
 
 Next run
 --------

@@ -21,5 +21,5 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 16,RTL 84b5c76 (flow 74c2ee7),detailed route on 14 threads (killed by the kernel at 45.8 GB; 60% of the first iteration),,,,,0,,,,58,routing.rst
 16,RTL 84b5c76 (flow 74c2ee7),detailed route on 14 threads with 32 GB swap (first iteration done: 84528 violations; still running at the end of the session),,,,,0,84528,,,90+,routing.rst
 16,RTL 84b5c76 (flow 2a38307),detailed route first iteration only (route lost: filler placement stopped with DPL-0050 before the database was written),,,,,0,84528,,,90,routing.rst
-16,RTL 84b5c76 (flow f8246de),detailed route first iteration only and fill (extracted; fillers left out of the figures),20.1,84.8,0.0,-30.0,0,84528,22133,175464,79,routing.rst
-16,RTL 84b5c76 (flow f8246de),ECO (905 cells swapped to RVT and 26 to SLVT; extracted),20.1,84.8,0.0,-17.8,0,84528,22133,175464,8,routing.rst
+16,RTL 84b5c76 (flow f8246de),detailed route first iteration only and fill (timing read without parasitics: the extraction was not read into the timer; fillers left out of the figures),,,,,0,84528,22133,175464,79,routing.rst
+16,RTL 84b5c76 (flow f8246de),ECO (905 cells swapped to RVT and 26 to SLVT; chosen and timed without parasitics),,,,,0,84528,22133,175464,8,routing.rst

@@ -1,7 +1,7 @@
 # Scan shift and four-state reset simulations of the layout netlist
 
 NETLIST ?= build/flow/route/gse.v
-CHAINS ?= build/flow/place/scan_chains.txt
+CHAINS ?= build/flow/cts/scan_chains.txt
 SIM_BUILD ?= $(or $(BUILD),build/flow)/sim
 
 .PHONY: scan-sim reset-sim scan-sim-cases reset-sim-cases
