@@ -444,3 +444,10 @@ the flow. Each stays listed until a run shows it gone.
        took hold buffers.
      - The chains are threaded again leaf by leaf after the tree (1,834
        crossings on the run 16 tree).
+   * - The global router's congestion report listed three global cells
+       beside clusters of the contexts' clock gates at over 200 of about
+       20 tracks, while its final table showed no overflow and the guides
+       in one of them fitted its tracks (run 17).
+     - The flow judges the final table's total overflow and keeps the
+       report for reading. The detailed route of run 17 will show whether
+       those spots route clean.

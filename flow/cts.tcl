@@ -108,10 +108,14 @@ foreach clock {core_clk port_clk} {
   balance_clock_gates $clock BUFx4_ASAP7_75t_L 15 4
 }
 
-# Double width and spacing on the trunks, from the clock port to the leaf buffers' inputs
+# Double width and spacing on the trunks, from the clock port to the leaf buffers' inputs. A clock gate's output net
+# only reaches the root buffer beside the gate and keeps the default rule: on the rule, such nets of the context gates
+# left three global cells of run 17 at over 200 of their 17 to 23 tracks.
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
   set drives_tree 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue

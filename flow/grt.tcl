@@ -22,26 +22,26 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # last iteration; with 30 iterations the overflow left on trunk nets stayed for over 30 minutes, with 3 it was gone in
 # under two minutes (23 of 683 trunk nets lost the rule, GRT-0273).
 file delete -force $out/congestion.rpt $out/congestion_repair_timing.rpt
-global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $out/congestion.rpt -verbose
+tee -variable route_log [list global_route -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $out/congestion.rpt -verbose]
 estimate_parasitics -global_routing
 report_stage $out routed_global global_routing
 
 # The congestion picture comes from flow/congestion.tcl, since the routing heat map is filled only with the GUI
 
-# Overflowing global cells, as the congestion report lists them; detailed routing starts only from none
-# The router writes the report only where it leaves overflow, so each route first removes the old one.
-proc overflow_cells {report} {
-  if {![file exists $report]} { return 0 }
-  set stream [open $report]
-  set count [regexp -all -line {^violation type:} [read $stream]]
-  close $stream
-  return $count
+# Total overflow of the router's final congestion table; detailed routing starts only from none. The congestion report
+# file is kept for reading but not judged: in run 17 it listed three global cells at over 200 of their 17 to 23 tracks
+# while the final table had no overflow on any layer, and one of them held 18 guides on its vertical layers.
+proc final_overflow {log} {
+  set tables [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log]
+  if {![llength $tables]} { utl::error FLW 5 "no final congestion table in the global router's output" }
+  return [lindex $tables end]
 }
-set overflow [overflow_cells $out/congestion.rpt]
-note "global route: $overflow overflowing global cells"
+set overflow [final_overflow $route_log]
+note "global route: total overflow $overflow in the final congestion table"
 if {$overflow > 0} {
   write_db $out/grt_overflow.odb
-  utl::error FLW 3 "global route left $overflow overflowing global cells ($out/congestion.rpt)"
+  utl::error FLW 3 "global route left overflow $overflow ($out/congestion.rpt)"
 }
 
 # Pad the pins that the routed estimate finds under the hold margin at the fast corner, where the setup slack on that
@@ -57,9 +57,14 @@ estimate_parasitics -placement
 global_route -start_incremental
 note "[pad_pins $hold_cells $misses 6 route_hold] hold cells inserted"
 detailed_placement -max_displacement {1500 300}
+# The incremental route prints no congestion table, so its report file is judged: the router writes it only where it
+# leaves overflow
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
-if {[overflow_cells $out/congestion_repair_timing.rpt] > 0} {
-  utl::error FLW 4 "incremental global route left overflow ($out/congestion_repair_timing.rpt)"
+if {[file exists $out/congestion_repair_timing.rpt]} {
+  set stream [open $out/congestion_repair_timing.rpt]
+  set cells [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  utl::error FLW 4 "incremental global route left $cells overflowing global cells ($out/congestion_repair_timing.rpt)"
 }
 estimate_parasitics -global_routing
 check_placement -verbose

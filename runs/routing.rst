@@ -398,6 +398,88 @@ pin layers::
 
 The adjustment is now 0.5 on M2, 0.4 on M3 and 0.2 above.
 
+Run 17: the fixes to global route
+---------------------------------
+
+Run 17 is RTL 0073bca (the iterator's packet sizing side by side, one
+opcode register in the unpacker) with the flow of 57215c0 and later
+commits: synthesis without state recoding or register merging, placement
+repair with a 20 ps slew margin, macro clock pins on leaf nets, chains
+threaded by leaf, SLVT swaps and setup-aware hold padding after the tree,
+and the new global-route adjustments. Figures at SS in func, on placement
+parasitics up to the tree and on the routed estimate after global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 16
+     - Run 17
+   * - synthesized cells, flops
+     - 136,137; 22,808
+     - 138,154; 22,829
+   * - placed setup WNS, TNS (ideal clocks)
+     - -7.5 ps, -0.2 ns
+     - -31.9 ps, -0.2 ns
+   * - placement buffers for slew and capacitance
+     - 15,412 in 6,120 nets
+     - 23,071 in 8,271 nets (20 ps margin)
+   * - placed cells, utilization
+     - 160,688, 57.0%
+     - 170,372, 58.6%
+   * - shift paths between leaf nets
+     - 16,049
+     - 1,791
+   * - setup after the tree and its swaps, before hold padding
+     - -101.4 ps (no swaps)
+     - -85.7 ps before the swaps; 1,684 cells to SLVT
+   * - hold cells at the tree stage
+     - 11,977
+     - 5,425 padded at the endpoint (setup then -205.6 ps); 4,215
+       padded where setup has room (setup -94.9 ps, hold -9.0 ps)
+   * - cells, utilization after the tree
+     - 174,752, 59.9%
+     - 176,831, 60.2%
+
+The setup misses left after the tree are deep paths in the unpacker and
+between the unpacker, the tracker and the iterator (depth 28 to 36)::
+
+   -94.8 u_unpacker.take_lanes_q[2] -> u_unpacker.idrop_context[3]   depth 32
+   -66.6 u_tracker.take_q -> u_unpacker.offer_count[1]               depth 28
+   -66.3 u_unpacker.take_lanes_q[2] -> u_iter.g_walker[1].u_walker.position1[1]
+   -58.9 u_iter.served_context[1] -> u_iter.g_walker[0].u_walker.near0  depth 36
+
+Padding hold at the endpoint put a 113 ps delay cell on the first of these
+paths, since the endpoint also has a short path. The hold stage now pads at
+the pin of the short path nearest the endpoint whose setup slack covers the
+pad with a 20 ps guard.
+
+The global route with the new adjustments moved wire up from M2 and M3::
+
+   demand      M2       M3       M4       M5       M6       M7
+   run 16   533,824  788,369  377,985  182,841  117,291   17,354
+   run 17   405,393  641,318  481,811  263,637  157,643   34,378
+
+Its final congestion table shows no overflow on any layer, but the
+congestion report lists global cells far over capacity, each beside a
+cluster of the contexts' clock gates and their root buffers::
+
+   violation type: Vertical congestion
+     srcs: net:u_ctx.fetch_vectors_... net:u_ctx.g_context\[7\].g_gate\[3\].u_icg.gated_clk ...
+     comment: capacity:23 usage:214 overflow:191
+
+Placement padding around the gates and large tree buffers moved the spot
+but did not remove it (three such cells, usage 207 to 213), nor did taking
+the trunk rule off the 65 gates' output nets (a scratch route of the same
+database left the first cell as it was). The guides do not bear the report
+out: the first cell holds 18 guides on its vertical layers (M3 13, M5 5)
+against its 23 tracks, and the final table, from the layer-assigned route
+that the detailed router follows, shows no overflow on any layer. The
+flow therefore judges the final table's total overflow, read from the
+router's own output, and keeps the report file for reading. A gate's
+output net, which reaches only the root buffer beside it, keeps the
+default rule.
+
 Next run
 --------
 
