@@ -143,13 +143,12 @@ and was stopped.
 
 ``runs/placed.png`` is the placed database of run 16, drawn by
 ``flow/image.tcl`` and shrunk by ``flow/shrink_image.py`` (``make place``).
-``runs/congestion.png`` is the routing heat map of this global route, drawn
-by ``flow/congestion_png.py`` from the map that ``make congestion`` dumps
-(one pixel a global cell of 0.57 um; dark blue empty, green 70%, yellow 85%,
-red 100%, white over capacity; macros and the keep-out show as full). No
-global cell is over capacity. The fullest areas are the south centre under
+The routing heat map of this global route (drawn by
+``flow/congestion_png.py`` from the map that ``make congestion`` dumps) had
+no global cell over capacity. Its fullest areas were the south centre under
 the host lanes' pins, the mouth of the index ring channel and a patch in the
-east centre.
+east centre. ``runs/congestion.png`` now shows run 17's global route
+(*Run 17*).
 
 Detailed routing started from this database with timing not met, so that
 the first full pass exists; the setup misses are the next work.
@@ -480,18 +479,67 @@ router's own output, and keeps the report file for reading. A gate's
 output net, which reaches only the root buffer beside it, keeps the
 default rule.
 
+With these, the global route of run 17 (flow ca1fdd3) left no overflow in
+the final table and wrote no congestion report. Its hold padding on the
+routed estimate found 13 pins (26 cells), against 712 cells in run 16.
+``runs/congestion.png`` is its heat map (one pixel a global cell of
+0.57 um; dark blue empty, green 70%, yellow 85%, red 100%, white over
+capacity; macros and the keep-out show as full). The fullest areas are
+again the south centre under the host lanes' pins and the mouth of the
+index ring channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route, SS func (routed estimate)
+     - Run 16
+     - Run 17
+   * - setup WNS core_clk, port_clk
+     - -209.2 ps, -43.9 ps
+     - -129.8 ps, -4.7 ps
+   * - setup TNS
+     - not recorded
+     - -25.4 ns
+   * - hold WNS
+     - -7.4 ps
+     - -8.9 ps
+   * - pins over the slew limit
+     - 22,815
+     - 982
+   * - cells, utilization
+     - 175,464, 60.0%
+     - 176,861, 60.2%
+
+``scripts/check_clocks.tcl`` on the global route (placement estimate for
+the clock wires, guides for the trunk layers, SS func only)::
+
+   ok   trunk_layers  96.7% of 10686.2 um on M6 and M7 (limit 95%), read from global-route guides, 282 trunk nets
+   FAIL skew core_clk 128.5 ps late (insertion 451.6 to 580.2 ps, the latest at u_tracker.u_reorder2.u_macro/rclk)
+   ok   skew port_clk 61.1 ps late
+   FAIL clock_slew core_clk worst 256.6 ps at u_tracker.u_reorder2.u_macro/rclk, 210 pins over 60 ps
+   FAIL clock_slew port_clk worst 126.1 ps at clkbuf_2_1__f_port_clk/A, 78 pins over 60 ps
+
+The macros now sit on leaf nets, but the two far tracker macros hang on a
+leaf buffer 37 to 40 um away and load it with 100 fF of clock pins. The
+setup misses left are the deep unpacker and iterator paths named above.
+Run 17 was not routed in this session: the sign-off run of run 16 held
+16 GB of memory beside it, and a detailed route of this size takes about
+49 GB and more than the rest of the session.
+
 Next run
 --------
 
-- The route must converge inside a session: iteration 0 alone takes 74
-  minutes and 49 GB, and leaves 84,528 violations, half on M2 at the cells'
-  pins. Judged at global route and on the first iteration's violation
-  count: a larger global-route adjustment on M2 and M3, so that fewer guides
-  run there; fewer cells (the 12,689 hold cells follow from the tree's
-  insertion delay); and a probe of cell padding on the densest rows.
-- The clock tree: skew reads 283 ps on the routed block against about 105 ps
-  on the placement estimate, with 643 ps of slew at leaf buffer inputs. Trace
-  the worst trunk net (``clknet_6_29_0_core_clk_regs``) on the route before
-  any change, then build a shallower tree with the root nearer the register
-  mass, which also cuts hold padding.
-- Setup repair after the tree on the slow corner alone, which was not tried.
+- Route run 17 from its global route (``build/flow/route/grt.odb`` of flow
+  ca1fdd3) at the start of a session, alone on the machine, then the ECO,
+  extraction, views and the project's checks; the full sign-off run takes
+  most of a session of its own.
+- Give each far macro a clock buffer of its own beside its clock pins,
+  driven from the trunk net of the nearest leaf buffer, so that it is a leaf
+  of the same level (256.6 ps of clock slew at the reorder2 macro now).
+- Pipeline the deep paths that miss setup after the tree (the unpacker's
+  take and drop counters, the unpacker to walker position path, the
+  iterator's packet sizing): 28 to 36 cells deep, -130 to -60 ps at global
+  route.
+- The hold delay cells drive long wires at the slew limit
+  (``hold_pad_0_*/Y`` at 250 ps): place them nearer their loads or use a
+  buffer as the last cell of a chain.

@@ -23,3 +23,8 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 16,RTL 84b5c76 (flow 2a38307),detailed route first iteration only (route lost: filler placement stopped with DPL-0050 before the database was written),,,,,0,84528,,,90,routing.rst
 16,RTL 84b5c76 (flow f8246de),detailed route first iteration only and fill (timing read without parasitics: the extraction was not read into the timer; fillers left out of the figures),,,,,0,84528,22133,175464,79,routing.rst
 16,RTL 84b5c76 (flow f8246de),ECO (905 cells swapped to RVT and 26 to SLVT; chosen and timed without parasitics),,,,,0,84528,22133,175464,8,routing.rst
+17,RTL 0073bca (flow 57215c0),placement (repair with a 20 ps slew margin),-31.9,1.5,-219.8,24.9,,,21487,170372,33,routing.rst
+17,RTL 0073bca (flow 57215c0),clock tree and hold padding at the endpoint,-205.6,1.7,-10006.3,4.7,,,22324,178021,,routing.rst
+17,RTL 0073bca (flow ca1fdd3),clock tree and setup-aware hold padding,-94.9,1.8,-8890.5,-9.0,,,22237,176831,,routing.rst
+17,RTL 0073bca (flow 57215c0),global route (congestion report with 3 cells over capacity; final table without overflow),,,,,0,,,,,routing.rst
+17,RTL 0073bca (flow ca1fdd3),global route and hold padding,-129.8,-4.7,-25350.4,-8.9,0,,22239,176861,19,routing.rst
