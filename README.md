@@ -12,23 +12,30 @@ port_clk at 1.2 GHz and 11 SRAM macros.
 
 ![Routed block](runs/routed.png)
 
-The block is **not signed off**. The RTL is frozen at commit 84b5c76, with an
-outline of 304.56 x 152.28 um for the core and 306.72 x 154.44 um for the die
-(47,370 um2), sized at 52% starting utilization of the core less the
+The block is **not signed off**. The RTL was frozen at commit 84b5c76, with
+an outline of 304.56 x 152.28 um for the core and 306.72 x 154.44 um for the
+die (47,370 um2), sized at 52% starting utilization of the core less the
 keep-out (`doc/plan.rst`, Floorplan). Run 16 is the first full pass: the
 frozen RTL through placement, the clock tree, hold padding, a global route
 with no overflow, a detailed route of one router iteration (84,528 router
 violations left, since the whole route does not fit a session), the ECO, the
 GDS and hand-off views, and `signoff run` in all four modes at SS, TT and FF
-(`runs/routing.rst`). That run had reported 21 of its checks, and no verdict
-or `runs/signoff.csv` record, when this was committed: its constraint audit
-had run over 45 minutes on its first mode. Every miss it printed is listed
-in `signoff/pending` with its figure, as are the checks it had not reached.
-The largest are the route's own violations (DRC and shorts), setup at SS
-(-296.3 ps), hold at FF (-115.7 ps), clock slew and skew, and the clock
-trunk layers. The block is three and a half times its planned size.
-The runs are in `runs/runs.csv`, with records in `runs/`. The block is one
-flat level, so its own timing is the flat timing.
+(`runs/routing.rst`). Its misses are listed in `signoff/pending` with their
+figures. The largest are the route's own violations (DRC and shorts), setup
+at SS (-296.3 ps) and hold at FF (-115.7 ps), clock slew and skew, which
+follow mostly from macro clock pins hung on a trunk net, and the proof of
+the netlist against the RTL, which synthesis broke by recoding state machines
+and merging equal registers.
+
+Since the freeze the RTL changed twice, each time for a sign-off finding of
+run 16 (`runs/routing.rst`): the iterator sizes its packets with the compare
+and the shifts side by side (the worst setup path), and the unpacker keeps
+one opcode register for its lanes (the RTL proof). Run 17 takes these and
+the flow's fixes to a global route with no overflow, at -129.8 ps of setup
+on the routed estimate at SS; it is not yet routed. The block is three and a
+half times its planned size. The runs are in `runs/runs.csv`, with records
+in `runs/`. The block is one flat level, so its own timing is the flat
+timing.
 
 ## Targets and measured results
 
@@ -42,12 +49,14 @@ flat level, so its own timing is the flat timing.
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, 84b5c76 |
 | Placed setup slack, core_clk, SS, func, ideal clocks | within 45 ps of 909 ps | -7.5 ps | run 16, 84b5c76 |
 | Placed setup slack, port_clk, SS, func, ideal clocks | within 42 ps of 833 ps | +9.7 ps | run 16, 84b5c76 |
-| Setup slack after the tree, core_clk / port_clk, SS (placement parasitics) | not negative | -101.4 / -41.0 ps | run 16, 84b5c76 |
-| Global route overflow | none | 0 (22 of 683 trunk nets lost the double rule) | run 16, 9dea75a |
-| Placed cells | about 50,000 planned | 160,688 (136,430 synthesized); 175,464 after the tree and hold padding | run 16 |
-| Utilization of the core less the keep-out | 52% at floorplan | 57.0% after placement repair, 60.0% at global route | run 16 |
-| SLVT share | at most 35% of cells | 2.7% | run 16 |
+| Setup slack after the tree, core_clk / port_clk, SS (placement parasitics) | not negative | -101.4 / -41.0 ps (run 16); -94.9 / +1.8 ps after SLVT swaps and hold padding (run 17) | runs 16 and 17, 84b5c76 and 0073bca |
+| Global route overflow | none | 0 in the final table (run 16 and run 17) | runs 16 and 17, 9dea75a and ca1fdd3 |
+| Placed cells | about 50,000 planned | 170,372 (138,154 synthesized); 176,861 after the tree, hold padding and global route | run 17 |
+| Utilization of the core less the keep-out | 52% at floorplan | 58.6% after placement repair, 60.2% at global route | run 17 |
+| SLVT share | at most 35% of cells | 4.5% at global route | run 17 |
 | Static IR drop on the placed database, estimate | at most 2% a rail | 1.59% VDD, 1.89% VSS | make ir on the placed trial, runs/ir_grid.rst |
+| Setup slack at global route, core_clk / port_clk, SS (routed estimate) | not negative | -129.8 / -4.7 ps (run 16: -209.2 / -43.9 ps) | run 17, ca1fdd3 |
+| Clock trunk guides on M6 and M7, skew and clock slew at global route, SS func (placement estimate) | 95%, 80 ps, 60 ps | 96.7%; skew 128.5 ps core_clk, 61.1 ps port_clk; slew 256.6 ps at a tracker macro | run 17, check_clocks on grt.odb |
 | Detailed route violations | none | 84,528 after the router's first iteration, the only one run | run 16, f8246de |
 | Setup slack at SS, func / func_bol (extracted route, sign-off) | not negative | -296.3 / -217.7 ps (TT func -11.5 ps) | run 16, f8246de |
 | Hold slack at FF and TT (sign-off) | not negative | -115.7 ps at FF, -54.9 ps at TT, into a reorder macro's write enable (estimate) | run 16, f8246de |
@@ -83,10 +92,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff` on the lock, design, bench, coverage and mutant checks, the
 flow through global placement with the scan chains stitched, the constraint
 and floorplan checks with their bad inputs, and `signoff run --early` on the
-placed database. It takes about 45 minutes on eight threads on an idle
-machine (68 minutes from a fresh checkout beside a detailed route, with the
-flow of f8312a3), longer than the 20 minutes aimed at, mostly in mutants,
-synthesis and the constraint checks in four modes. Other targets: `make
+placed database. It took 34 minutes from a fresh checkout of ca1fdd3 beside
+a global route and a sign-off run, longer than the 20 minutes aimed at,
+mostly in mutants, synthesis and the constraint checks in four modes. Other targets: `make
 synth`, `make floorplan`, `make place`, `make ir`, `make cts`, `make grt`,
 `make congestion` (the global route's congestion map as a picture), `make
 route` (detailed route and the threshold-voltage swap ECO;
