@@ -78,6 +78,9 @@ foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} continue
   lappend leaves [list $inst [tree_root $inst]]
 }
+set macro_leaf_reach 20.0
+set macro_leaf_buffer BUFx8_ASAP7_75t_L
+set macro_leaves {}
 foreach pin $macro_clock_pins {
   lassign $pin iterm clock
   lassign [$iterm getAvgXY] found x y
@@ -94,6 +97,25 @@ foreach pin $macro_clock_pins {
     }
   }
   if {$best eq ""} { utl::error FLW 1 "no leaf buffer of $clock for [[$iterm getInst] getName]" }
+
+  # A macro far from every leaf gets a leaf buffer of its own beside its clock pins, on the same trunk net as the
+  # nearest leaf. Hung on a leaf 37 to 40 um away, the far tracker macros saw 256.6 ps of clock slew in run 17.
+  if {$best_distance > [dbu $macro_leaf_reach]} {
+    set key "[[$iterm getInst] getName] $clock"
+    if {![dict exists $macro_leaves $key]} {
+      set name "clkbuf_macro_[dict size $macro_leaves]_$clock"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_leaf_buffer] $name]
+      [$buffer findITerm A] connect [[$best findITerm A] getNet]
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set macro_leaves $key $net
+    }
+    $iterm connect [dict get $macro_leaves $key]
+    note "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a buffer of its own, driven beside [$best getName]"
+    continue
+  }
   $iterm connect [[$best findITerm Y] getNet]
   note "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$best getName], [format %.1f [um $best_distance]] um away"
 }
