@@ -519,23 +519,38 @@ the clock wires, guides for the trunk layers, SS func only)::
    FAIL clock_slew core_clk worst 256.6 ps at u_tracker.u_reorder2.u_macro/rclk, 210 pins over 60 ps
    FAIL clock_slew port_clk worst 126.1 ps at clkbuf_2_1__f_port_clk/A, 78 pins over 60 ps
 
-The macros now sit on leaf nets, but the two far tracker macros hang on a
-leaf buffer 37 to 40 um away and load it with 100 fF of clock pins. The
-setup misses left are the deep unpacker and iterator paths named above.
-Run 17 was not routed in this session: the sign-off run of run 16 held
-16 GB of memory beside it, and a detailed route of this size takes about
-49 GB and more than the rest of the session.
+The macros now sit on leaf nets, but the two far tracker macros hung on a
+leaf buffer 37 to 40 um away and loaded it with 100 fF of clock pins. The
+tree stage now gives each macro further than 20 um from the nearest leaf of
+its clock a BUFx8 of its own beside its clock pins, on that leaf's trunk net
+(flow 2aacc1c; nine macro clock groups). The tree and global route were run
+again::
+
+   ok   skew core_clk   70.2 ps late (insertion 453.0 to 523.2 ps)
+   ok   skew port_clk   29.1 ps late
+   ok   trunk_layers    96.4% of 10894.2 um on M6 and M7, read from global-route guides
+   FAIL clock_slew core_clk worst 121.3 ps at u_iter.u_addr_gen.out_control[17]$_DFF_P_/CLK, 161 pins over 60 ps
+   FAIL clock_slew port_clk worst 126.1 ps at clkbuf_2_1__f_port_clk/A, 77 pins over 60 ps
+
+Setup at SS is -128.7 ps (core_clk) and +1.4 ps (port_clk), hold -8.8 ps,
+682 pins over the slew limit, 3,900 hold cells at the tree stage and 30 at
+global route; the final congestion table has no overflow (the report file
+lists three global cells at 11 of 10 tracks). This global route is the
+starting point of run 17's detailed route. It was not routed in this
+session: the sign-off run of run 16 held 16 GB of memory beside it, and a
+detailed route of this size takes about 49 GB and more than the rest of
+the session.
 
 Next run
 --------
 
 - Route run 17 from its global route (``build/flow/route/grt.odb`` of flow
-  ca1fdd3) at the start of a session, alone on the machine, then the ECO,
+  2aacc1c) at the start of a session, alone on the machine, then the ECO,
   extraction, views and the project's checks; the full sign-off run takes
   most of a session of its own.
-- Give each far macro a clock buffer of its own beside its clock pins,
-  driven from the trunk net of the nearest leaf buffer, so that it is a leaf
-  of the same level (256.6 ps of clock slew at the reorder2 macro now).
+- Clock slew: the leaf nets reach 121 ps and the upper port_clk tree 126 ps
+  at SS against 60 ps; smaller clusters or larger leaf buffers, judged at
+  the tree stage.
 - Pipeline the deep paths that miss setup after the tree (the unpacker's
   take and drop counters, the unpacker to walker position path, the
   iterator's packet sizing): 28 to 36 cells deep, -130 to -60 ps at global

@@ -31,8 +31,9 @@ Since the freeze the RTL changed twice, each time for a sign-off finding of
 run 16 (`runs/routing.rst`): the iterator sizes its packets with the compare
 and the shifts side by side (the worst setup path), and the unpacker keeps
 one opcode register for its lanes (the RTL proof). Run 17 takes these and
-the flow's fixes to a global route with no overflow, at -129.8 ps of setup
-on the routed estimate at SS; it is not yet routed. The block is three and a
+the flow's fixes to a global route with no overflow, at -128.7 ps of setup
+on the routed estimate at SS and with the clock skew of both domains within
+80 ps on the placement estimate; it is not yet routed. The block is three and a
 half times its planned size. The runs are in `runs/runs.csv`, with records
 in `runs/`. The block is one flat level, so its own timing is the flat
 timing.
@@ -55,8 +56,8 @@ timing.
 | Utilization of the core less the keep-out | 52% at floorplan | 58.6% after placement repair, 60.2% at global route | run 17 |
 | SLVT share | at most 35% of cells | 4.5% at global route | run 17 |
 | Static IR drop on the placed database, estimate | at most 2% a rail | 1.59% VDD, 1.89% VSS | make ir on the placed trial, runs/ir_grid.rst |
-| Setup slack at global route, core_clk / port_clk, SS (routed estimate) | not negative | -129.8 / -4.7 ps (run 16: -209.2 / -43.9 ps) | run 17, ca1fdd3 |
-| Clock trunk guides on M6 and M7, skew and clock slew at global route, SS func (placement estimate) | 95%, 80 ps, 60 ps | 96.7%; skew 128.5 ps core_clk, 61.1 ps port_clk; slew 256.6 ps at a tracker macro | run 17, check_clocks on grt.odb |
+| Setup slack at global route, core_clk / port_clk, SS (routed estimate) | not negative | -128.7 / +1.4 ps (run 16: -209.2 / -43.9 ps) | run 17, 2aacc1c |
+| Clock trunk guides on M6 and M7, skew and clock slew at global route, SS func (placement estimate) | 95%, 80 ps, 60 ps | 96.4%; skew 70.2 ps core_clk, 29.1 ps port_clk; slew 121.3 ps core_clk, 126.1 ps port_clk | run 17, 2aacc1c, check_clocks on grt.odb |
 | Detailed route violations | none | 84,528 after the router's first iteration, the only one run | run 16, f8246de |
 | Setup slack at SS, func / func_bol (extracted route, sign-off) | not negative | -296.3 / -217.7 ps (TT func -11.5 ps) | run 16, f8246de |
 | Hold slack at FF and TT (sign-off) | not negative | -115.7 ps at FF, -54.9 ps at TT, into a reorder macro's write enable (estimate) | run 16, f8246de |
