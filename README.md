@@ -52,7 +52,7 @@ timing.
 | Placed setup slack, port_clk, SS, func, ideal clocks | within 42 ps of 833 ps | +9.7 ps | run 16, 84b5c76 |
 | Setup slack after the tree, core_clk / port_clk, SS (placement parasitics) | not negative | -101.4 / -41.0 ps (run 16); -94.9 / +1.8 ps after SLVT swaps and hold padding (run 17) | runs 16 and 17, 84b5c76 and 0073bca |
 | Global route overflow | none | 0 in the final table (run 16 and run 17) | runs 16 and 17, 9dea75a and ca1fdd3 |
-| Placed cells | about 50,000 planned | 170,372 (138,154 synthesized); 176,861 after the tree, hold padding and global route | run 17 |
+| Placed cells | about 50,000 planned | 170,372 (138,154 synthesized); 176,553 after the tree, hold padding and global route | run 17, 2aacc1c |
 | Utilization of the core less the keep-out | 52% at floorplan | 58.6% after placement repair, 60.2% at global route | run 17 |
 | SLVT share | at most 35% of cells | 4.5% at global route | run 17 |
 | Static IR drop on the placed database, estimate | at most 2% a rail | 1.59% VDD, 1.89% VSS | make ir on the placed trial, runs/ir_grid.rst |
