@@ -229,51 +229,7 @@ Setup on the extracted route reads 230 ps better than on the global route
 estimate (-209.2 ps). That estimate and the extraction were not compared
 path by path; a route with 84,528 violations, shorts among them, is no fair
 measure of wire load, so this figure is not taken as closure. It was later
-found to rest on no wire load at all (*Run 16: full sign-off run
--------------------------
-
-``signoff run signoff/gse.toml --record -j 10`` ran again on the same routed
-block and views, from 10:20 UTC on 2026-12-25, beside the work on run 17.
-It runs one timing session at a time (about 10 minutes each at 175,000
-cells), and its constraint audit takes about 46 minutes a mode at SS. These
-checks had reported when this was written, 5.8 hours in:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Verdict
-     - Figures
-   * - lock, size, design, structure, bench, coverage, equiv, placement,
-       mutants, gatesim, grid, parasitics, corners
-     - pass
-     - bench 15 of 15; mutants with the same three survivors; equiv with
-       scan_en held at 0
-   * - power, ir
-     - fail, each only on its pending row, which no miss stood under any
-       longer (rows removed since)
-     - static IR drop from the 144 bump points of each rail
-   * - lvs, drc, electrical, slack
-     - open, with the figures of the earlier run (the same database)
-     - see *Run 16: sign-off*
-   * - rtl
-     - open, 3 of 6
-     - 12 outputs (host_wr_op[15:4]) differ; 2,322 registers without a
-       proof, 11 undecided, 4 differing (context state, fetch_kind,
-       s0_select0, packet_offer); 81 RTL and 74 netlist registers without a
-       partner, from recoded state machines and merged registers
-
-The ``points.txt`` of the rtl check names the registers without a partner:
-on the RTL side ``host_wr_op[15:4]``, ``save_context``, ``ixg_pass[10:8]``,
-the top bits of the Gray pointers and the state registers of the contexts,
-``u_egress.fetch_kind``, ``u_unpacker.mode`` and ``u_iter.last_pick``; on the
-netlist side their one-hot recodings. Synthesis now keeps the encodings and
-every flop (flow ca1fdd3), and the unpacker keeps one opcode register (RTL
-0073bca). The crossings, macros, routing, clocks, sdc, constrained and
-exceptions checks and the record had not reported; they stay in
-``signoff/pending``.
-
-Run 16: misses traced*). The stage
+found to rest on no wire load at all (*Run 16: misses traced*). The stage
 summary counts the fillers in its cell count and utilization (789,741 cells,
 97.2%); without them the block has 175,464 cells, as at global route.
 
@@ -371,8 +327,9 @@ and the figures of the misses:
 
 The sign-off's setup figure (-296.3 ps at SS) is 316 ps worse than the ECO
 stage's own reading of the same route (+20.1 ps); the ECO stage had read no
-parasitics (*Run 16: misses traced*). The rtl misses follow from registers that synthesis merged or
-re-encoded (the context state machines, ``host_wr_op``), which leave the
+parasitics (*Run 16: misses traced*). The rtl misses follow from registers
+that synthesis merged or re-encoded (the context state machines,
+``host_wr_op``), which leave the
 proof without partners; the synthesized and final netlists are equivalent
 (equiv passes, with scan_en held at 0 and the scan outputs left out).
 
@@ -383,6 +340,50 @@ run for over 45 minutes on one core with three more modes queued behind it,
 and so there is no verdict and no ``runs/signoff.csv`` record for run 16.
 The figures above are the run's own lines as printed; their reports are in
 build/signoff/full of that run, which is not committed.
+
+Run 16: full sign-off run
+-------------------------
+
+``signoff run signoff/gse.toml --record -j 10`` ran again on the same routed
+block and views, from 10:20 UTC on 2026-12-25, beside the work on run 17.
+It runs one timing session at a time (about 10 minutes each at 175,000
+cells), and its constraint audit takes about 46 minutes a mode at SS. These
+checks had reported when this was written, 5.8 hours in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - lock, size, design, structure, bench, coverage, equiv, placement,
+       mutants, gatesim, grid, parasitics, corners
+     - pass
+     - bench 15 of 15; mutants with the same three survivors; equiv with
+       scan_en held at 0
+   * - power, ir
+     - fail, each only on its pending row, which no miss stood under any
+       longer (rows removed since)
+     - static IR drop from the 144 bump points of each rail
+   * - lvs, drc, electrical, slack
+     - open, with the figures of the earlier run (the same database)
+     - see *Run 16: sign-off*
+   * - rtl
+     - open, 3 of 6
+     - 12 outputs (host_wr_op[15:4]) differ; 2,322 registers without a
+       proof, 11 undecided, 4 differing (context state, fetch_kind,
+       s0_select0, packet_offer); 81 RTL and 74 netlist registers without a
+       partner, from recoded state machines and merged registers
+
+The ``points.txt`` of the rtl check names the registers without a partner:
+on the RTL side ``host_wr_op[15:4]``, ``save_context``, ``ixg_pass[10:8]``,
+the top bits of the Gray pointers and the state registers of the contexts,
+``u_egress.fetch_kind``, ``u_unpacker.mode`` and ``u_iter.last_pick``; on the
+netlist side their one-hot recodings. Synthesis now keeps the encodings and
+every flop (flow ca1fdd3), and the unpacker keeps one opcode register (RTL
+0073bca). The crossings, macros, routing, clocks, sdc, constrained and
+exceptions checks and the record had not reported; they stay in
+``signoff/pending``.
 
 Run 16: misses traced
 ---------------------
