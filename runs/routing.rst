@@ -347,8 +347,9 @@ Run 16: full sign-off run
 ``signoff run signoff/gse.toml --record -j 10`` ran again on the same routed
 block and views, from 10:20 UTC on 2026-12-25, beside the work on run 17.
 It runs one timing session at a time (about 10 minutes each at 175,000
-cells), and its constraint audit takes about 46 minutes a mode at SS. These
-checks had reported when this was written, 5.8 hours in:
+cells), its constraint audit takes about 46 minutes a mode at SS, and its
+routing check takes about 18 minutes a tile. These checks had reported when
+this was written, 6.5 hours in:
 
 .. list-table::
    :header-rows: 1
@@ -361,10 +362,20 @@ checks had reported when this was written, 5.8 hours in:
      - pass
      - bench 15 of 15; mutants with the same three survivors; equiv with
        scan_en held at 0
-   * - power, ir
+   * - power, ir, sdc, constrained, exceptions, macros
      - fail, each only on its pending row, which no miss stood under any
        longer (rows removed since)
-     - static IR drop from the 144 bump points of each rail
+     - static IR drop from the 144 bump points of each rail; the reset
+       ports are timed by set_max_delay alone
+   * - clocks
+     - open, 20 of 32
+     - port skew in every mode and corner: core_clk 244.5 ps at SS against
+       45.5 ps (u_idx_addr.stage1_pass[16] at 663.5 ps, mean 419 ps),
+       port_clk 87.4 ps against 41.7 ps (u_egress.egr_data[248])
+   * - crossings
+     - open, 4 of 8
+     - 1,027 crossings without an entry in func and func_bol, and the
+       reset synchronizers' first stages feed more than the next stage
    * - lvs, drc, electrical, slack
      - open, with the figures of the earlier run (the same database)
      - see *Run 16: sign-off*
@@ -381,8 +392,18 @@ the top bits of the Gray pointers and the state registers of the contexts,
 ``u_egress.fetch_kind``, ``u_unpacker.mode`` and ``u_iter.last_pick``; on the
 netlist side their one-hot recodings. Synthesis now keeps the encodings and
 every flop (flow ca1fdd3), and the unpacker keeps one opcode register (RTL
-0073bca). The crossings, macros, routing, clocks, sdc, constrained and
-exceptions checks and the record had not reported; they stay in
+0073bca).
+
+The crossings check named two more faults. The header and tail queue words
+of the crossing FIFO are read in port_clk behind the synchronized write
+pointers, and had no entry; ``signoff/gse.toml`` now lists them as a
+qualified crossing. The top bits of the three Gray write pointers were
+merged with the top bits of the binary pointers, so the synchronizers
+appeared to take a binary bit; merging is off since flow ca1fdd3. And each
+reset synchronizer's first stage also feeds the ``open_q`` copies
+(``open_q <= r1 & r2``, one cycle ahead of ``r2 & r3``), which the
+synchroniser scheme forbids: this needs an RTL change, not yet made. The
+routing check and the record had not reported; they stay in
 ``signoff/pending``.
 
 Run 16: misses traced

@@ -65,6 +65,12 @@ scheme = "synchroniser"
 from = ["u_xfifo.read_gray", "u_xfifo.write_gray", "u_xfifo.sent_gray", "u_xfifo.header_write_gray", "u_xfifo.tail_write_gray"]
 reason = "Gray-coded pointers, one bit changing per update, each bit through a two-stage synchronizer"
 
+# Header and tail queue words, read in port_clk behind the synchronized write pointers
+[[crossing]]
+scheme = "qualified"
+from = ["u_xfifo.header_entry", "u_xfifo.tail_entry"]
+reason = "a queue word is written on the core edge that advances its Gray write pointer, and port_clk reads it only once that pointer has passed the two-stage synchronizer"
+
 # Each domain's reset bridged into the other domain
 [[crossing]]
 scheme = "synchroniser"
