@@ -345,11 +345,18 @@ Run 16: full sign-off run
 -------------------------
 
 ``signoff run signoff/gse.toml --record -j 10`` ran again on the same routed
-block and views, from 10:20 UTC on 2026-12-25, beside the work on run 17.
-It runs one timing session at a time (about 10 minutes each at 175,000
-cells), its constraint audit takes about 46 minutes a mode at SS, and its
-routing check takes about 18 minutes a tile. These checks had reported when
-this was written, 6.5 hours in:
+block and views, from 10:20 UTC on 2026-12-25, beside the work on run 17,
+and ended after 6 hours 41 minutes with ``SIGNOFF FAIL`` and its figures in
+``runs/signoff.csv``. It runs one timing session at a time (about 10
+minutes each at 175,000 cells), its constraint audit takes about 46 minutes
+a mode at SS, and its routing check about 18 minutes a tile. The checks
+that fail do so only on pending rows that no miss stood under any longer;
+the misses are all open items::
+
+   SIGNOFF FAIL gse (not signed off): 14 passed; failed: macros, power, ir, sdc, constrained,
+   exceptions, record; open: rtl, crossings, routing, drc, lvs, slack, clocks, electrical
+
+
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +372,8 @@ this was written, 6.5 hours in:
    * - power, ir, sdc, constrained, exceptions, macros
      - fail, each only on its pending row, which no miss stood under any
        longer (rows removed since)
-     - static IR drop from the 144 bump points of each rail; the reset
+     - static IR drop from the 144 bump points of each rail, 1.13% on VDD
+       and 0.83% on VSS (estimate on the fakeram power); 77.2 mW; the reset
        ports are timed by set_max_delay alone
    * - clocks
      - open, 20 of 32
@@ -376,6 +384,14 @@ this was written, 6.5 hours in:
      - open, 4 of 8
      - 1,027 crossings without an entry in func and func_bol, and the
        reset synchronizers' first stages feed more than the next stage
+   * - routing
+     - open, 4 of 61
+     - on the sampled tiles, corner spacing on M3 17,062, M4 4,988, M2
+       3,253 and M1 553, cut spacing on V3 709, from the route of one
+       router iteration
+   * - record
+     - fail, only on its pending row
+     - 16 figures in ``runs/signoff.csv``
    * - lvs, drc, electrical, slack
      - open, with the figures of the earlier run (the same database)
      - see *Run 16: sign-off*
@@ -402,9 +418,7 @@ merged with the top bits of the binary pointers, so the synchronizers
 appeared to take a binary bit; merging is off since flow ca1fdd3. And each
 reset synchronizer's first stage also feeds the ``open_q`` copies
 (``open_q <= r1 & r2``, one cycle ahead of ``r2 & r3``), which the
-synchroniser scheme forbids: this needs an RTL change, not yet made. The
-routing check and the record had not reported; they stay in
-``signoff/pending``.
+synchroniser scheme forbids: this needs an RTL change, not yet made.
 
 Run 16: misses traced
 ---------------------

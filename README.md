@@ -20,12 +20,17 @@ frozen RTL through placement, the clock tree, hold padding, a global route
 with no overflow, a detailed route of one router iteration (84,528 router
 violations left, since the whole route does not fit a session), the ECO, the
 GDS and hand-off views, and `signoff run` in all four modes at SS, TT and FF
-(`runs/routing.rst`). Its misses are listed in `signoff/pending` with their
-figures. The largest are the route's own violations (DRC and shorts), setup
-at SS (-296.3 ps) and hold at FF (-115.7 ps), clock slew and skew, which
-follow mostly from macro clock pins hung on a trunk net, and the proof of
-the netlist against the RTL, which synthesis broke by recoding state machines
-and merging equal registers.
+(`runs/routing.rst`). Its sign-off run ended with `SIGNOFF FAIL` and is
+recorded in `runs/signoff.csv`: 14 checks pass, power, IR drop, the
+constraint audit and the macros pass but for stale pending rows (removed
+since), and the misses of rtl, crossings, routing, drc, lvs, slack, clocks
+and electrical are listed in `signoff/pending` with their figures. The
+largest are the route's own violations (DRC and shorts), setup at SS
+(-296.3 ps) and hold at FF (-115.7 ps), clock slew and port skew, which
+follow mostly from macro clock pins hung on a trunk net, the proof of the
+netlist against the RTL, which synthesis broke by recoding state machines
+and merging equal registers, and the reset synchronizers, whose first
+stage also feeds the port-open copies.
 
 Since the freeze the RTL changed twice, each time for a sign-off finding of
 run 16 (`runs/routing.rst`): the iterator sizes its packets with the compare
@@ -55,7 +60,7 @@ timing.
 | Placed cells | about 50,000 planned | 170,372 (138,154 synthesized); 176,553 after the tree, hold padding and global route | run 17, 2aacc1c |
 | Utilization of the core less the keep-out | 52% at floorplan | 58.6% after placement repair, 60.2% at global route | run 17 |
 | SLVT share | at most 35% of cells | 4.5% at global route | run 17 |
-| Static IR drop on the placed database, estimate | at most 2% a rail | 1.59% VDD, 1.89% VSS | make ir on the placed trial, runs/ir_grid.rst |
+| Static IR drop | at most 2% a rail | 1.13% VDD, 0.83% VSS on the routed block, estimate (fakeram power from the specification) | run 16, signoff run |
 | Setup slack at global route, core_clk / port_clk, SS (routed estimate) | not negative | -128.7 / +1.4 ps (run 16: -209.2 / -43.9 ps) | run 17, 2aacc1c |
 | Clock trunk guides on M6 and M7, skew and clock slew at global route, SS func (placement estimate) | 95%, 80 ps, 60 ps | 96.4%; skew 70.2 ps core_clk, 29.1 ps port_clk; slew 121.3 ps core_clk, 126.1 ps port_clk | run 17, 2aacc1c, check_clocks on grt.odb |
 | Detailed route violations | none | 84,528 after the router's first iteration, the only one run | run 16, f8246de |
@@ -67,7 +72,7 @@ timing.
 | Routed utilization, SLVT share, keep-out, pin sides, macros | as planned | 59.7%, 2.8%, all pass | run 16, make check-final |
 | Scan shift through 16 chains, four-state reset | pass | pass on the routed netlist | run 16, make scan-sim reset-sim |
 | DRC, LVS (traced), RTL against netlist | clean | open: 32 of 34 DRC items, 3,796 shorts, 2,326 registers not proved | run 16, signoff run |
-| Power, IR drop, crossings, constraint audit | see the specification | not reported: the full run had not ended when this was committed | run 16, signoff run |
+| Power, constraint audit, crossings | see the specification | 77.2 mW (estimate); sdc, constrained and exceptions pass; crossings open: 1,027 unlisted, reset first stages feed the open_q copies | run 16, signoff run |
 
 Every figure that rests on the fakeram macro views is an estimate, because
 those views are a single typical abstract.
