@@ -81,7 +81,9 @@ proc slew_swaps {} {
   return $done
 }
 
-set hold_margin 0
+# Hold at 5 ps: a block's registers read 4 to 6 ps less hold slack in flat timing at the top than alone (closing traps
+# of the sign-off command, asap7 at size), so the block leaves that much
+set hold_margin 5
 set setup_guard 40
 set hold_guard 15
 setup_swaps 0 $hold_guard 4 3

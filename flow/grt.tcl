@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] hold.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
 set out $build/route
 file mkdir $out
 open_routed_stage $build/cts/cts.odb
@@ -43,6 +44,13 @@ if {$overflow > 0} {
   write_db $out/grt_overflow.odb
   utl::error FLW 3 "global route left overflow $overflow ($out/congestion.rpt)"
 }
+
+# Setup on the routed estimate: swap the slowest cells of each path under 10 ps to SLVT. Run 20 left -70.7 ps here
+# (u_iter.prep_context to a walker flag, 26 cells) with 3.4% of cells in SLVT, since its only swaps were made on the
+# placement estimate after the tree. Twins share footprint and pins, so the route above stays valid. Hold is not
+# guarded here, since the padding below reads the misses after the swaps.
+setup_swaps 10 -1000 4 3
+report_stage $out routed_global_swapped global_routing
 
 # Pad the pins that the routed estimate finds under the hold margin at the fast corner, where the setup slack on that
 # estimate has room. Each insertion on routed parasitics reroutes its nets (repair_design made no progress in 26 minutes

@@ -50,7 +50,7 @@ model = ["models/fakeregfile_64x64.v"]
 scheme = "reset"
 from = ["core_rst_n", "port_rst_n"]
 modes = ["func", "func_bol"]
-reason = "asynchronous reset ports, each into its own three-stage reset synchronizer"
+reason = "asynchronous reset ports, each into its own four-stage reset synchronizer (the reset and its copies follow stages 3 and 4, the open copies stages 2 and 3; stage 1 feeds only stage 2)"
 
 # In scan shift the resets bypass the synchronizers and are held inactive by the tester
 [[crossing]]
