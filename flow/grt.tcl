@@ -45,10 +45,17 @@ if {$overflow > 0} {
   utl::error FLW 3 "global route left overflow $overflow ($out/congestion.rpt)"
 }
 
-# Setup on the routed estimate: swap the slowest cells of each path under 10 ps to SLVT. Run 20 left -70.7 ps here
-# (u_iter.prep_context to a walker flag, 26 cells) with 3.4% of cells in SLVT, since its only swaps were made on the
-# placement estimate after the tree. Twins share footprint and pins, so the route above stays valid. Hold is not
-# guarded here, since the padding below reads the misses after the swaps.
+# Setup on the routed estimate. Run 20 left -70.7 ps here (u_iter.prep_context to a walker flag, 26 cells) with 3.4% of
+# cells in SLVT, since its only swaps were made on the placement estimate after the tree. First the resizer sizes up
+# (its size moves include the SLVT twin) and swaps pins on the paths under 10 ps; it reroutes the changed nets itself,
+# and the upsized cells are legalized with the hold cells below, whose incremental route takes the nets of every cell
+# that moves. The resizer runs first in the session: run after the swaps below, it stopped with EST-0104 (inconsistent
+# parasitics state). Then the slowest cells of each path still under 10 ps go to SLVT; twins share footprint and pins,
+# so the route stays valid. Hold is not guarded here, since the padding below reads the misses after both. In run 21
+# the swaps alone took -70.5 ps to -35.3 ps (the ingress inputs into the unpacker offer, all cells already SLVT), and
+# a trial of the resizer on that database took 2 minutes and left -10.4 ps at one endpoint.
+repair_timing -setup -sequence "sizeup,swap" -setup_margin 10 -max_passes 20
+report_stage $out routed_global_sized global_routing
 setup_swaps 10 -1000 4 3
 report_stage $out routed_global_swapped global_routing
 
