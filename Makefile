@@ -141,7 +141,8 @@ $(BUILD)/route/access.odb: $(KEYS)/access.key
 ROUTE_THREADS := 14
 $(KEYS)/route.key: flow/route.tcl $(CORNERS_TCL) $(SETUP) $(SDC_FUNC) $(BUILD)/route/access.odb FORCE
 	$(update_key)
-$(BUILD)/route/routed.odb: private THREADS = $(ROUTE_THREADS)
+# The override keeps the route at ROUTE_THREADS when THREADS is given on the command line for the stages before it
+$(BUILD)/route/routed.odb: private override THREADS = $(ROUTE_THREADS)
 $(BUILD)/route/routed.odb: $(KEYS)/route.key
 	echo "== route attempt $$(date -u +%Y-%m-%dT%H:%M:%SZ)" >> $(@D)/route.log
 	$(OPENROAD) flow/route.tcl >> $(@D)/route.log 2>&1 || { tail -40 $(@D)/route.log; exit 1; }

@@ -147,8 +147,8 @@ The routing heat map of this global route (drawn by
 ``flow/congestion_png.py`` from the map that ``make congestion`` dumps) had
 no global cell over capacity. Its fullest areas were the south centre under
 the host lanes' pins, the mouth of the index ring channel and a patch in the
-east centre. ``runs/congestion.png`` now shows run 17's global route
-(*Run 17*).
+east centre. ``runs/congestion.png`` now shows run 21's global route
+(*Run 21*).
 
 Detailed routing started from this database with timing not met, so that
 the first full pass exists; the setup misses are the next work.
@@ -562,7 +562,7 @@ default rule.
 With these, the global route of run 17 (flow ca1fdd3) left no overflow in
 the final table and wrote no congestion report. Its hold padding on the
 routed estimate found 13 pins (26 cells), against 712 cells in run 16.
-``runs/congestion.png`` is its heat map (one pixel a global cell of
+Its heat map (one pixel a global cell of
 0.57 um; dark blue empty, green 70%, yellow 85%, red 100%, white over
 capacity; macros and the keep-out show as full). The fullest areas are
 again the south centre under the host lanes' pins and the mouth of the
@@ -1036,3 +1036,77 @@ check ran beside it, and left 20,143 violations; it was saved too::
 
 The third iteration was running when this record was written. A route
 started again runs from the newest saved iteration.
+
+Run 21: setup met at global route, and the route again
+------------------------------------------------------
+
+The build cache of run 20 did not survive into the next session, so run 21
+builds the same frozen RTL (1e6d1bc) again from synthesis (18 minutes to the
+tree's hold padding), with the flow of
+c204f00 and 066489b. Synthesis (126,441 cells), placement (-11.9 / +5.9 ps,
+156,456 cells) and the clock tree with hold padding (-40.0 / +10.7 ps,
+161,943 cells) repeat run 20's figures at 10 threads. Only the global-route
+stage changed.
+
+Run 20's global route left -70.7 ps with 3.4% of the cells in SLVT: its
+only threshold-voltage swaps were made on the placement estimate after the
+tree. The global-route stage now repairs setup on the routed estimate before
+the hold padding. Swaps of the slowest cells alone (a first attempt of run
+21) took the worst path from -70.5 to -35.3 ps, and left the ingress inputs
+into the unpacker's offer, whose cells were all SLVT already; a trial of the
+resizer's size-up and pin-swap moves on that database took 2 minutes and
+left -10.4 ps at one endpoint. The stage runs the resizer first (after the
+swaps it stopped with EST-0104, an inconsistent parasitics state) and the
+swaps after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, SS func, routed estimate
+     - setup core_clk / port_clk
+     - total
+     - hold
+     - SLVT
+   * - after the router
+     - -70.5 / -8.8 ps
+     - -3.2 ns
+     - -13.8 ps
+     - 3.4%
+   * - resizer: 508 cells resized (359 up, 149 to another threshold voltage), pins swapped on 88
+     - +2.3 / +13.0 ps
+     - 0
+     - -25.6 ps
+     - 3.5%
+   * - swaps (one cell), then 54 hold cells on 27 pins
+     - +3.0 / +13.0 ps
+     - 0
+     - -9.8 ps
+     - 3.5%
+
+The stage took 17.1 minutes at 8 threads (7.1 GB), pin access 7.1 minutes
+(1.5 GB). The router ended with no overflow and 1,300,232 um of wire. The
+worst paths left are the ingress inputs into the unpacker's offer (+3.0 ps
+behind 450 ps of input delay) and an iterator path into a walker's near flag
+(+6.3 ps, 25 cells). The clock check on the global route
+(``scripts/check_clocks.tcl`` on ``grt.odb``, func mode) passes at SS and
+FF::
+
+   ok   clock_slew core_clk    SS func: worst 53.2 ps at clkbuf_4_10_0_u_cmd.g_stage_gate[0].u_icg.gated_clk/A over 23017 pins, 0 over 60 ps
+   ok   clock_slew port_clk    SS func: worst 46.0 ps at clkbuf_leaf_17_port_clk/A over 1130 pins, 0 over 60 ps
+   ok   skew core_clk          SS func: 41.6 ps late, 33.1 ps early over 20263 sinks (limit 80)
+   ok   skew port_clk          SS func: 19.1 ps late, 17.2 ps early over 1017 sinks (limit 80)
+   ok   trunk_layers           98.2% of 9702.7 um on M6 and M7 (limit 95%), read from global-route guides, 209 trunk nets
+   ok   clock_slew core_clk    FF func: worst 43.6 ps
+   ok   skew core_clk          FF func: 27.3 ps late, 23.7 ps early over 20263 sinks (limit 80)
+
+``runs/congestion.png`` is the heat map of this global route, drawn as for
+run 17 (one pixel a global cell of 0.57 um; dark blue empty, green 70%,
+yellow 85%, red 100%, white over capacity; macros and the keep-out show as
+full). No global cell is over capacity; the fullest areas are the south
+centre under the host lanes' pins, the mouth of the index ring channel
+and a patch in the east centre, as in run 17.
+
+A first attempt of the detailed route passed ``THREADS=8`` on make's
+command line, which overrode the route's own thread count; it was stopped
+in track assignment, and the route rule now overrides the command line. The
+detailed route started at 02:41 UTC at 14 threads, alone on the machine.

@@ -41,3 +41,6 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 20,RTL 1e6d1bc frozen (flow 1e6d1bc; 10 threads),global route (clock slew 53.2/46.0 ps; skew 41.6/19.1 ps; trunk guides 97.6% on M6 and M7; SS func),-70.7,-8.8,-3232.1,-9.0,0,,20330,161975,14,routing.rst
 20,RTL 1e6d1bc frozen (flow 1e6d1bc; 14 threads),detailed route: first router iteration (peak 47.0 GB; saved as drt_iter0.odb; later iterations running),,,,,,54923,,161975,40,routing.rst
 20,RTL 1e6d1bc frozen (flow 1e6d1bc; 14 threads),detailed route: second router iteration (peak 47.7 GB with up to 8 GB in swap; saved as drt_iter1.odb),,,,,,20143,,161975,53,routing.rst
+21,RTL 1e6d1bc frozen (flow 066489b; 10 threads),placement (repeats run 20),-11.9,5.9,-78.6,21.6,,,19704,156456,6,routing.rst
+21,RTL 1e6d1bc frozen (flow 066489b; 10 threads),clock tree and hold padding (repeats run 20),-40.0,10.7,-701.4,-9.0,,,20328,161943,9,routing.rst
+21,RTL 1e6d1bc frozen (flow 066489b; 8 threads),global route with setup repair on the routed estimate (resizer size-up and pin swaps then SLVT swaps; clock slew 53.2/46.0 ps; skew 41.6/19.1 ps; trunk guides 98.2% on M6 and M7; SS func),3.0,13.0,0.0,-9.8,0,,20343,161997,17,routing.rst
