@@ -40,6 +40,37 @@ if {$peak_gb > $free_gb - 2.0 && !([info exists ::env(GSE_ROUTE_SWAP)] && $::env
 }
 set_thread_count $threads
 
+# The trunk rule of the tree stage doubles spacing and width. The global router keeps both, so that its guides leave
+# the trunks room, but twice the default width is in no width table of M2 to M7 (M6 and M7 allow 0.032, 0.16, 0.288
+# um and so on), and where such a wire met a via or a pin of default width, the union was no rectangle on layers that
+# allow only rectangles. In run 21 the router's checker put Rect Only markers on the trunk nets after every
+# iteration, hardly fewer after the fourth than after the first (M5 6,239 and 5,760, M4 2,762 and 2,280, M2 2,222 and
+# 1,491), 10,354 of the 11,559 violations left. The detailed route therefore draws the trunks at the default width,
+# with the double spacing kept. A route started again from an iteration saved with the old width draws those nets
+# again: their wires are removed, and their guides stay.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule ne "NULL"} {
+  set narrowed 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$trunk_rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer_rule getWidth] == [$layer getWidth]} continue
+    $layer_rule setWidth [$layer getWidth]
+    incr narrowed
+  }
+  set redrawn 0
+  if {$narrowed} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne "clock_trunk"} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      odb::dbWire_destroy $wire
+      incr redrawn
+    }
+  }
+  note "trunk rule: width set to the default on $narrowed layers, $redrawn routed trunk nets to draw again"
+}
+
 # Route with the router's own checker, a report every fifth pass, and the database saved after every iteration, so that
 # a route that stops can start again from there (make route). A route started again runs the router's schedule from
 # its first iteration, the first three in its incremental mode, which in a window of run 17 went on lowering the
