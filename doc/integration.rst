@@ -10,14 +10,16 @@ specified on the *Interface* page, and the floorplan and budgets behind it
 are on the *Plan* page.
 
 The block is not signed off yet. The views are built from the routed
-database of the latest run (run 16 today), and they will be built again from
-the final route. The items still open are listed at the end of this page.
+database of the latest run (run 21, RTL frozen at 1e6d1bc), and they will be
+built again from the final route. The items still open are listed at the
+end of this page.
 
 Outline
 -------
 
-The block is a rectangle of 306.72 x 154.44 um in the run 16 layout. Its core
-is 304.56 x 152.28 um, inset by 1.08 um on every side, at a 2:1 aspect ratio.
+The block is a rectangle of 298.08 x 150.12 um (44,748 um2) in the layout of
+the RTL frozen at 1e6d1bc. Its core is 295.92 x 147.96 um, inset by 1.08 um
+on every side, at a 2:1 aspect ratio.
 The outline follows from the synthesized area, so take it from the LEF
 abstract of the release you integrate, not from this page. Pin edges, layers
 and the keep-out below hold for the block in its own orientation (R0). A
@@ -65,8 +67,8 @@ Keep-out
 
 A 20 x 20 um square at the north-east corner of the core is kept free for the
 chip's aging and thermal monitor. Together with the core's inset, the open
-area runs from (285.64, 133.36) um to the north-east corner of the die at
-(306.72, 154.44) um, in block coordinates. The block puts no cell, macro,
+area runs from (277.00, 129.04) um to the north-east corner of the die at
+(298.08, 150.12) um, in block coordinates. The block puts no cell, macro,
 pin or wire on M1 to M7 there, and no north or east pin lies within 20 um of
 the corner. Its LEF leaves M1 to M7 unblocked over that area.
 
@@ -172,7 +174,7 @@ Each instance has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 with ``scan_en`` and ``scan_mode``. Chains 0 to 14 are clocked by
 ``core_clk`` and chain 15 by ``port_clk``.
 
-.. list-table:: Scan chains (run 16 netlist)
+.. list-table:: Scan chains (run 21 netlist, RTL 1e6d1bc)
    :header-rows: 1
 
    * - Chains
@@ -180,16 +182,16 @@ with ``scan_en`` and ``scan_mode``. Chains 0 to 14 are clocked by
      - Length (flops)
    * - 0 to 2
      - ``core_clk``
-     - 1,454
+     - 1,349
    * - 3 to 14
      - ``core_clk``
-     - 1,455
+     - 1,350
    * - 15
      - ``port_clk``
-     - 1,010
+     - 1,013
 
-Shift runs at 200 MHz on both clock ports, so a full load takes 1,455 cycles
-(7.3 us). ``scan_en`` selects shift and also enables every clock gate.
+Shift runs at 200 MHz on both clock ports, so a full load takes 1,350 cycles
+(6.75 us). ``scan_en`` selects shift and also enables every clock gate.
 ``scan_mode`` connects the reset ports straight to the registers' resets, so
 that the tester controls reset, and it must stay high for the whole test.
 Every chain inverts at each flop (SDFH cells have only QN), so the value at

@@ -25,15 +25,23 @@ demand it, so an idle indexed scatter no longer halves an indexed gather
 deep paths of the last global route cut in the RTL; and reset synchronizers
 of four stages whose first stage feeds only the second.
 
-Run 20 takes the frozen RTL through placement, the clock tree and global
-route (`runs/routing.rst`). It is not yet detail-routed: the router needs
-about 45 GB whatever its thread count, so the route runs alone on the
-machine, and it is saved after every iteration so that it can go on in a
-later session. The last full sign-off run is run 16, of the previous freeze
-at eight contexts, which ended with `SIGNOFF FAIL` (`runs/signoff.csv`). Its
-misses are listed in `signoff/pending` with their figures. Every figure in
-the table names its run and commit. The block is one flat level, so its own
-timing is the flat timing.
+Run 21 takes the frozen RTL through placement, the clock tree and global
+route, where setup now closes on the routed estimate (+3.0 ps core_clk,
++13.0 ps port_clk at SS, against -70.7 ps in run 20) after the resizer's
+size-up and pin swaps and SLVT swaps (`runs/routing.rst`, *Run 21*). Its
+detailed route found why no route of this block converged: the clock
+trunks were drawn at twice the default width, which is in no width table
+of M2 to M7, and their unions with default-width vias and pins broke the
+rectangle-only rule (10,354 of the 11,559 violations left after four router
+iterations, all on trunk nets). The route stage now draws the trunks at the
+default width, and that route was running when this README was written; it
+is not yet routed to the end, and so there are no routed figures of the
+frozen RTL. The router needs about 45 GB whatever its thread count, so the
+route runs alone on the machine. The last full sign-off run is run 16, of
+the previous freeze at eight contexts, which ended with `SIGNOFF FAIL`
+(`runs/signoff.csv`). Its misses are listed in `signoff/pending` with their
+figures. Every figure in the table names its run and commit. The block is
+one flat level, so its own timing is the flat timing.
 
 ## Targets and measured results
 
@@ -47,17 +55,17 @@ timing is the flat timing.
 | Bench runs | all pass, at 4 and 16 contexts | 12 of 12 at 4 (16 of 16 sign-off items), 12 of 12 at 16, 19 wrong expectations all failing | signoff bench, make bench-16 and bench-wrong, adb3854 |
 | Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | signoff coverage, 1e6d1bc |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in control (the draw differs from run to run) | signoff mutants, RTL 1e6d1bc, bench adb3854 |
-| Cells | about 50,000 planned (the specification's estimate) | corrected plan about 127,000 synthesized and 155,000 placed; 126,441 synthesized, 156,456 placed, 161,975 at global route | run 20, 1e6d1bc |
+| Cells | about 50,000 planned (the specification's estimate) | corrected plan about 127,000 synthesized and 155,000 placed; 126,441 synthesized, 156,456 placed, 161,997 at global route | run 21, 1e6d1bc |
 | Outline | 2:1 at 52% starting utilization, die area at most 47,370 um2 | die 298.08 x 150.12 um, 44,748 um2 | floorplan, 1e6d1bc |
-| Utilization of the core less the keep-out | 52% at floorplan | 58.0% after placement repair, 59.4% at global route | run 20 |
-| SLVT share | at most 35% of cells | 3.4% at global route | run 20 |
-| Placed setup slack, core_clk / port_clk, SS, func, ideal clocks | within the port budgets | -11.9 / +5.9 ps | run 20, 1e6d1bc |
-| Setup slack after the tree and hold padding, core_clk / port_clk, SS | not negative | -40.0 / +10.7 ps | run 20, 1e6d1bc |
-| Global route overflow | none | 0 in the final table | run 20, 1e6d1bc |
-| Setup slack at global route, core_clk / port_clk, SS (routed estimate) | not negative | -70.7 / -8.8 ps (run 18 at four contexts before the cuts: -96.9 / +3.9 ps) | run 20, 1e6d1bc |
-| Clock slew, skew and trunk guides at global route, SS func (placement estimate) | 60 ps, 80 ps, 95% | slew 53.2 / 46.0 ps, skew 41.6 / 19.1 ps (core_clk / port_clk), 97.6% on M6 and M7; at FF slew 43.6 / 39.7 ps | run 20, check_clocks on grt.odb |
+| Utilization of the core less the keep-out | 52% at floorplan | 58.0% after placement repair, 59.5% at global route | run 21, 1e6d1bc |
+| SLVT share | at most 35% of cells | 3.5% at global route | run 21, 1e6d1bc |
+| Placed setup slack, core_clk / port_clk, SS, func, ideal clocks | within the port budgets | -11.9 / +5.9 ps | runs 20 and 21, 1e6d1bc |
+| Setup slack after the tree and hold padding, core_clk / port_clk, SS | not negative | -40.0 / +10.7 ps | runs 20 and 21, 1e6d1bc |
+| Global route overflow | none | 0 in the final table | run 21, 1e6d1bc |
+| Setup slack at global route, core_clk / port_clk, SS (routed estimate) | not negative | +3.0 / +13.0 ps, total 0, hold -9.8 ps before the routed ECO (run 20 without the global-route repair: -70.7 / -8.8 ps) | run 21, 1e6d1bc, flow 066489b |
+| Clock slew, skew and trunk guides at global route, SS func (placement estimate) | 60 ps, 80 ps, 95% | slew 53.2 / 46.0 ps, skew 41.6 / 19.1 ps (core_clk / port_clk), 98.2% on M6 and M7; at FF slew 43.6 / 39.7 ps | run 21, check_clocks on grt.odb |
 | Static IR drop | at most 2% a rail | 1.13% VDD, 0.83% VSS on the routed block, estimate (fakeram power from the specification) | run 16, 84b5c76, signoff run |
-| Detailed route violations | none | not routed yet at this freeze; run 16 left 84,528 after the router's first iteration | run 16, f8246de |
+| Detailed route violations | none | not routed to the end yet: run 21 left 11,559 after four router iterations with double-width trunks (10,354 Rect Only on trunk nets); the route with default-width trunks was running | run 21, flow b652add |
 | Setup and hold at sign-off, clock slew, skew and port skew on the routed block, DRC, LVS, RTL against netlist, crossings | see the specification | not run at this freeze; run 16's misses are in `signoff/pending` | run 16, f8246de |
 | Scan shift through 16 chains, four-state reset | pass | pass on run 16's routed netlist (three-stage synchronizers); not run at this freeze | run 16, make scan-sim reset-sim |
 | Power | see the specification | 77.2 mW on run 16 (estimate) | run 16, signoff run |
@@ -114,7 +122,9 @@ checkerboard pass until the pass ends (`runs/routing.rst`), so the route
 stage stops before routing when the memory free is short unless
 `GSE_ROUTE_SWAP=1` lets it use swap. Pin access is kept in its own database
 and the route is saved after every router iteration, so `make route` run
-again starts from where a route stopped. Build results go to
+again starts from where a route stopped; on the whole block such a restart
+has not yet run through (in run 21 it stopped with DRT-1231 on a pin with
+an access point, `runs/routing.rst`). Build results go to
 `build/`, which you can make a link to a cache folder.
 
 The hand-off views and the reports of the routed block are built from
