@@ -760,3 +760,28 @@ the flow. Each stays listed until a run shows it gone.
      - The flow judges the final table's total overflow and keeps the
        report for reading. The detailed route of run 17 will show whether
        those spots route clean.
+   * - Run 20's global route missed setup by 70.7 ps (3.2 ns in all) with
+       3.4% of the cells in SLVT: the only swaps were made on the placement
+       estimate after the tree.
+     - The global-route stage runs the resizer's size-up and pin swaps, then
+       SLVT swaps, on the routed estimate before the hold padding: +3.0 /
+       +13.0 ps at SS in run 21, total 0, hold -9.8 ps before the routed
+       ECO (``runs/routing.rst``, *Run 21*).
+   * - No detailed route of the block converged (runs 16, 18, 20). In run
+       21, 10,354 of the 11,559 violations left after four router
+       iterations were Rect Only markers, every one checked on two windows
+       on a clock trunk net: the trunk rule doubled the width, which is in
+       no width table of M2 to M7, and its unions with default-width vias
+       and pins were not rectangles. Run 16's sign-off drc found the same as
+       M4.AUX.3.
+     - The route stage draws the trunks at the default width with the
+       double spacing kept; the global router keeps both. The route with
+       this rule had not ended at the time of writing, so whether it
+       converges is open.
+   * - A route started again from a saved iteration stopped with DRT-1231
+       (a pin with no access point) on a net that the restart had not
+       touched, with the saved access points and with pin access computed
+       again (run 21).
+     - Open: the restart of the route is not proved on the whole block;
+       a route that stops must start again from the pin access database.
+

@@ -28,7 +28,7 @@ mirrored or rotated instance moves them with it.
 Pins
 ----
 
-.. list-table:: Pins by edge (run 16 layout)
+.. list-table:: Pins by edge (run 21 layout, RTL 1e6d1bc)
    :header-rows: 1
 
    * - Edge
@@ -56,7 +56,7 @@ Pins
      - M5
 
 The floorplan script may also put south pins on M7, and west or east pins on
-M6, where an edge runs short of tracks. In the run 16 layout no edge needed
+M6, where an edge runs short of tracks. In the run 21 layout no edge needed
 that. Signals route inside the block on M1 to M7, and M8 and M9 carry only
 the block's power mesh. The LEF abstract blocks M1 to M9 over the whole
 outline, except M1 to M7 over the keep-out, so you route no top-level signal
@@ -93,8 +93,10 @@ the block's drop must be analysed again.
 The specification's limit on static drop is 2% of each rail (14 mV at
 0.70 V), and it is shared between the levels because their drops add. The
 block holds its own drop, from the M9 landing points down to the cells,
-within that 2%. The run 16 sign-off run measured 1.13% on VDD and 0.83% on
-VSS at 77.2 mW, with the workload's activity. The package, the bumps and the
+within that 2%. The run 16 sign-off run, on the previous freeze at eight
+contexts, measured 1.13% on VDD and 0.83% on VSS at 77.2 mW, with the
+workload's activity (an estimate, since it includes the macro power); the
+frozen RTL has not yet been through the IR check on a routed layout. The package, the bumps and the
 chip's grid above M9 must fit in what the chip's own budget leaves after the
 block's share.
 
@@ -109,7 +111,7 @@ block's share.
      - 1.5 mW each
    * - Macros in all
      - 17.5 mW
-   * - Whole block, run 16 sign-off run
+   * - Whole block, run 16 sign-off run (previous freeze)
      - 77.2 mW
 
 The macro figures are the specification's and replace what the fakeram
@@ -290,32 +292,40 @@ own. Every figure that rests on them is an estimate:
 Open items
 ----------
 
-The block is not signed off. These items stand open in the sign-off's list
-of pending rows, each with its figure from the run 16 layout:
+The block is not signed off. The last sign-off run (run 16) was made on the
+previous freeze at eight contexts; its misses stand in the sign-off's list
+of pending rows. The RTL frozen at 1e6d1bc has been taken through global
+route (run 21), and its detailed route had not ended when this page was
+written:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Netlist against RTL (``rtl``)
-     - 2,322 registers without a proof on the run 16 netlist. Synthesis now
-       keeps state encodings and flops, not yet run on a layout.
-   * - Clock-domain crossings (``crossings``)
-     - 1,027 crossings without an entry, and the reset synchronizers' first
-       stage feeding other logic. The entries and the synchronizers have
-       changed since, and are not yet run on a layout.
    * - Routing, DRC and LVS
-     - The detailed route has not converged (84,528 router violations,
-       3,796 shorts).
+     - No route of the block has converged. Run 21 traced 10,354 of the
+       11,559 violations left after four router iterations to clock trunks
+       drawn at twice the default width; the trunks are now drawn at the
+       default width, and that route was running.
    * - Slack
-     - Setup -296.3 ps at SS in ``func``, hold -115.7 ps at FF
-   * - Port skew (``clocks``)
-     - Over its limit in every mode and corner
+     - Met at global route on the routed estimate in run 21 (+3.0 ps
+       core_clk, +13.0 ps port_clk at SS, func); hold -9.8 ps there before
+       the routed ECO. Run 16's sign-off read -296.3 ps of setup and
+       -115.7 ps of hold, from a tree since rebuilt.
+   * - Clock slew, skew, trunk layers and port skew
+     - At global route in run 21: slew 53.2 and 46.0 ps, skew 41.6 and
+       19.1 ps, 98.2% of trunk guides on M6 and M7 (limits 60 ps, 80 ps,
+       95%). Not yet measured on routed wires; port skew not yet read by
+       the sign-off command on this tree.
+   * - Netlist against RTL (``rtl``), crossings
+     - Not yet run on a layout of the frozen RTL. Synthesis keeps state
+       encodings and flops, and the reset synchronizers' first stages feed
+       only their second stages.
    * - Slew (``electrical``)
-     - Over 100 ps at 9,242 pins at SS
-   * - Clock trunks, slew and skew (the project's clock check)
-     - 82.0% of trunk length on M6 and M7, clock slew up to 643.1 ps, skew up
-       to 283.1 ps
+     - Not yet run on a layout of the frozen RTL (run 16: 9,242 pins over
+       100 ps at SS, behind the old tree).
    * - Block size
-     - About 176,000 placed cells against the planned 50,000
+     - 156,456 placed cells against the 50,000 of the specification's
+       estimate; the plan's corrected size is about 155,000 placed
+       (*Plan*, *Size and outline at RTL freeze*).

@@ -985,8 +985,10 @@ Clock plan
 ----------
 
 Each clock has its own tree. The trunks, from the clock pin to the inputs of
-the leaf buffers, route on M6 and M7 with double width and double spacing,
-and at least 95% of their wire length lies on those layers, as measured by
+the leaf buffers, route on M6 and M7 with double spacing at the default
+width (twice the default width is in no width table of the layers; the
+global router reserves it all the same, which leaves the trunks room), and
+at least 95% of their wire length lies on those layers, as measured by
 the project's own script. Leaf nets use M2 to M5. Macro clock pins hang on the
 register tree, so that the macros' insertion delay matches that of the
 registers they talk to. The ``port_clk`` tree is small and local to the east
