@@ -47,3 +47,4 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 21,RTL 1e6d1bc frozen (flow 066489b; 14 threads),detailed route: four router iterations with the trunks at twice the default width (29.8; 42.9; 42.0; 32.9 minutes; 55391; 20987; 19495; 11559 violations; 10354 of the last Rect Only on trunk nets; peak 47.9 GB with up to 10 GB in swap),,,,,,11559,,161997,148,routing.rst
 21,RTL 1e6d1bc frozen (flow b652add; 14 threads),detailed route with default-width trunks: first router iteration (no Rect Only marker; peak 47.8 GB),,,,,,39401,,161997,32,routing.rst
 21,RTL 1e6d1bc frozen (flow b652add; 14 threads),detailed route with default-width trunks: second router iteration (up to 7 GB in swap),,,,,,6095,,161997,46,routing.rst
+21,RTL 1e6d1bc frozen (flow b652add; 14 threads),detailed route with default-width trunks: third router iteration,,,,,,4449,,161997,32,routing.rst

@@ -65,7 +65,7 @@ one flat level, so its own timing is the flat timing.
 | Setup slack at global route, core_clk / port_clk, SS (routed estimate) | not negative | +3.0 / +13.0 ps, total 0, hold -9.8 ps before the routed ECO (run 20 without the global-route repair: -70.7 / -8.8 ps) | run 21, 1e6d1bc, flow 066489b |
 | Clock slew, skew and trunk guides at global route, SS func (placement estimate) | 60 ps, 80 ps, 95% | slew 53.2 / 46.0 ps, skew 41.6 / 19.1 ps (core_clk / port_clk), 98.2% on M6 and M7; at FF slew 43.6 / 39.7 ps | run 21, check_clocks on grt.odb |
 | Static IR drop | at most 2% a rail | 1.13% VDD, 0.83% VSS on the routed block, estimate (fakeram power from the specification) | run 16, 84b5c76, signoff run |
-| Detailed route violations | none | not routed to the end yet: run 21 left 11,559 after four router iterations with double-width trunks (10,354 Rect Only on trunk nets); with default-width trunks the first two iterations left 39,401 and 6,095 (55,391 and 20,987 before), none Rect Only, and the route was running | run 21, flow b652add |
+| Detailed route violations | none | not routed to the end yet: run 21 left 11,559 after four router iterations with double-width trunks (10,354 Rect Only on trunk nets); with default-width trunks the first three iterations left 39,401, 6,095 and 4,449 (55,391, 20,987 and 19,495 before), none Rect Only, and the route was running | run 21, flow b652add |
 | Setup and hold at sign-off, clock slew, skew and port skew on the routed block, DRC, LVS, RTL against netlist, crossings | see the specification | not run at this freeze; run 16's misses are in `signoff/pending` | run 16, f8246de |
 | Scan shift through 16 chains, four-state reset | pass | pass on run 16's routed netlist (three-stage synchronizers); not run at this freeze | run 16, make scan-sim reset-sim |
 | Power | see the specification | 77.2 mW on run 16 (estimate) | run 16, signoff run |
