@@ -33,10 +33,11 @@ detailed route found why no route of this block converged: the clock
 trunks were drawn at twice the default width, which is in no width table
 of M2 to M7, and their unions with default-width vias and pins broke the
 rectangle-only rule (10,354 of the 11,559 violations left after four router
-iterations, all on trunk nets). The route stage now draws the trunks at the
-default width, and that route was running when this README was written; it
-is not yet routed to the end, and so there are no routed figures of the
-frozen RTL. The router needs about 45 GB whatever its thread count, so the
+iterations, all on trunk nets). With the trunks at the default width the
+route converged to no violation in 2 hours 33 minutes. The routed ECO,
+the views and the sign-off run of this route had not run when this README
+was written, so there are no routed timing or sign-off figures of the
+frozen RTL yet. The router needs about 45 GB whatever its thread count, so the
 route runs alone on the machine. The last full sign-off run is run 16, of
 the previous freeze at eight contexts, which ended with `SIGNOFF FAIL`
 (`runs/signoff.csv`). Its misses are listed in `signoff/pending` with their
@@ -65,7 +66,7 @@ one flat level, so its own timing is the flat timing.
 | Setup slack at global route, core_clk / port_clk, SS (routed estimate) | not negative | +3.0 / +13.0 ps, total 0, hold -9.8 ps before the routed ECO (run 20 without the global-route repair: -70.7 / -8.8 ps) | run 21, 1e6d1bc, flow 066489b |
 | Clock slew, skew and trunk guides at global route, SS func (placement estimate) | 60 ps, 80 ps, 95% | slew 53.2 / 46.0 ps, skew 41.6 / 19.1 ps (core_clk / port_clk), 98.2% on M6 and M7; at FF slew 43.6 / 39.7 ps | run 21, check_clocks on grt.odb |
 | Static IR drop | at most 2% a rail | 1.13% VDD, 0.83% VSS on the routed block, estimate (fakeram power from the specification) | run 16, 84b5c76, signoff run |
-| Detailed route violations | none | not routed to the end yet: run 21 left 11,559 after four router iterations with double-width trunks (10,354 Rect Only on trunk nets); with default-width trunks the first three iterations left 39,401, 6,095 and 4,449 (55,391, 20,987 and 19,495 before), none Rect Only, and the route was running | run 21, flow b652add |
+| Detailed route violations | none | 0 after eight router iterations in 2 h 33 min at 14 threads (peak 47.8 GB), with the trunks at the default width; with double-width trunks run 21 had left 11,559 after four iterations, 10,354 of them Rect Only on trunk nets | run 21, flow b652add |
 | Setup and hold at sign-off, clock slew, skew and port skew on the routed block, DRC, LVS, RTL against netlist, crossings | see the specification | not run at this freeze; run 16's misses are in `signoff/pending` | run 16, f8246de |
 | Scan shift through 16 chains, four-state reset | pass | pass on run 16's routed netlist (three-stage synchronizers); not run at this freeze | run 16, make scan-sim reset-sim |
 | Power | see the specification | 77.2 mW on run 16 (estimate) | run 16, signoff run |
