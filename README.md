@@ -34,10 +34,12 @@ trunks were drawn at twice the default width, which is in no width table
 of M2 to M7, and their unions with default-width vias and pins broke the
 rectangle-only rule (10,354 of the 11,559 violations left after four router
 iterations, all on trunk nets). With the trunks at the default width the
-route converged to no violation in 2 hours 33 minutes. The routed ECO,
-the views and the sign-off run of this route had not run when this README
-was written, so there are no routed timing or sign-off figures of the
-frozen RTL yet. The router needs about 45 GB whatever its thread count, so the
+route converged to no violation in 2 hours 33 minutes. On its extraction,
+after the routed ECO, setup is met in every mode and corner; hold misses by
+up to 13.4 ps at FF, mostly on scan inputs, clock slew by 5.1 ps at six
+pins, and the trunks' share of M6 and M7 is 91.1% against 95%. The GDS
+keeps every database shape. The views and the sign-off run of this route
+had not run when this README was written. The router needs about 45 GB whatever its thread count, so the
 route runs alone on the machine. The last full sign-off run is run 16, of
 the previous freeze at eight contexts, which ended with `SIGNOFF FAIL`
 (`runs/signoff.csv`). Its misses are listed in `signoff/pending` with their
@@ -67,7 +69,11 @@ one flat level, so its own timing is the flat timing.
 | Clock slew, skew and trunk guides at global route, SS func (placement estimate) | 60 ps, 80 ps, 95% | slew 53.2 / 46.0 ps, skew 41.6 / 19.1 ps (core_clk / port_clk), 98.2% on M6 and M7; at FF slew 43.6 / 39.7 ps | run 21, check_clocks on grt.odb |
 | Static IR drop | at most 2% a rail | 1.13% VDD, 0.83% VSS on the routed block, estimate (fakeram power from the specification) | run 16, 84b5c76, signoff run |
 | Detailed route violations | none | 0 after eight router iterations in 2 h 33 min at 14 threads (peak 47.8 GB), with the trunks at the default width; with double-width trunks run 21 had left 11,559 after four iterations, 10,354 of them Rect Only on trunk nets | run 21, flow b652add |
-| Setup and hold at sign-off, clock slew, skew and port skew on the routed block, DRC, LVS, RTL against netlist, crossings | see the specification | not run at this freeze; run 16's misses are in `signoff/pending` | run 16, f8246de |
+| Setup on the routed block, extracted, every mode and corner | not negative, port budgets included | met: +1.0 ps at SS func (worst), +52.9 ps at SS func_bol | run 21, make report-timing, flow b652add |
+| Hold on the routed block, extracted | not negative | -13.4 ps at FF func (459 endpoints), -9.0 ps at FF func_bol, -10.7 ps at FF shift; scan inputs fed by the previous flop | run 21, make report-timing, flow b652add |
+| Clock slew, skew and trunk layers on routed wires, SS func | 60 ps, 80 ps, 95% | slew 65.1 / 47.9 ps (6 pins over), skew 43.3 / 25.8 ps, trunks 91.1% on M6 and M7 | run 21, make check-clocks, flow b652add |
+| Data slew on the routed block, SS | 100 ps | 33 pins over, worst 186.0 ps (scan_mode buffer in the core reset synchronizer) | run 21, ECO stage report |
+| Sign-off command on the routed block: slack, clocks, electrical, DRC, LVS, RTL against netlist, crossings, IR | see the specification | not run on the frozen RTL's layout; run 16's misses are in `signoff/pending` | run 16, f8246de |
 | Scan shift through 16 chains, four-state reset | pass | pass on run 16's routed netlist (three-stage synchronizers); not run at this freeze | run 16, make scan-sim reset-sim |
 | Power | see the specification | 77.2 mW on run 16 (estimate) | run 16, signoff run |
 
