@@ -294,9 +294,9 @@ Open items
 
 The block is not signed off. The last sign-off run (run 16) was made on the
 previous freeze at eight contexts; its misses stand in the sign-off's list
-of pending rows. The RTL frozen at 1e6d1bc has been taken through global
-route (run 21), and its detailed route had not ended when this page was
-written:
+of pending rows. The RTL frozen at 1e6d1bc has been routed with no router
+violation (run 21) and read by the project's own timing and clock reports;
+the sign-off command has not yet run on that layout:
 
 .. list-table::
    :header-rows: 1
@@ -304,27 +304,27 @@ written:
    * - Item
      - State
    * - Routing, DRC and LVS
-     - No route of the block has converged. Run 21 traced 10,354 of the
-       11,559 violations left after four router iterations to clock trunks
-       drawn at twice the default width; the trunks are now drawn at the
-       default width, and that route was running.
+     - Run 21 routed with no router violation in 2 hours 33 minutes, once
+       the clock trunks were drawn at the default width. The sign-off
+       command's routing, drc and lvs checks have not yet run on it.
    * - Slack
-     - Met at global route on the routed estimate in run 21 (+3.0 ps
-       core_clk, +13.0 ps port_clk at SS, func); hold -9.8 ps there before
-       the routed ECO. Run 16's sign-off read -296.3 ps of setup and
-       -115.7 ps of hold, from a tree since rebuilt.
+     - Run 21, routed and extracted: setup met in every mode and corner
+       (+1.0 ps at SS in ``func``); hold -13.4 ps at FF in ``func``, -9.0
+       ps at FF in ``func_bol``, mostly on scan inputs fed by the previous
+       flop of the chain.
    * - Clock slew, skew, trunk layers and port skew
-     - At global route in run 21: slew 53.2 and 46.0 ps, skew 41.6 and
-       19.1 ps, 98.2% of trunk guides on M6 and M7 (limits 60 ps, 80 ps,
-       95%). Not yet measured on routed wires; port skew not yet read by
-       the sign-off command on this tree.
+     - Run 21 routed, SS: slew 65.1 ps on ``core_clk`` at six tree inputs
+       (limit 60) and 47.9 ps on ``port_clk``; skew 43.3 and 25.8 ps (limit
+       80); 91.1% of the trunk wire on M6 and M7 (limit 95%). Port skew not
+       yet read by the sign-off command on this tree.
    * - Netlist against RTL (``rtl``), crossings
      - Not yet run on a layout of the frozen RTL. Synthesis keeps state
        encodings and flops, and the reset synchronizers' first stages feed
        only their second stages.
    * - Slew (``electrical``)
-     - Not yet run on a layout of the frozen RTL (run 16: 9,242 pins over
-       100 ps at SS, behind the old tree).
+     - Run 21 routed, the flow's own report at SS: 33 pins over 100 ps,
+       worst 186.0 ps at the scan_mode buffer of the core reset
+       synchronizer. The sign-off command's check has not yet run on it.
    * - Block size
      - 156,456 placed cells against the 50,000 of the specification's
        estimate; the plan's corrected size is about 155,000 placed
