@@ -38,8 +38,9 @@ route converged to no violation in 2 hours 33 minutes. On its extraction,
 after the routed ECO, setup is met in every mode and corner; hold misses by
 up to 13.4 ps at FF, mostly on scan inputs, clock slew by 5.1 ps at six
 pins, and the trunks' share of M6 and M7 is 91.1% against 95%. The GDS
-keeps every database shape. The views and the sign-off run of this route
-had not run when this README was written. The router needs about 45 GB whatever its thread count, so the
+keeps every database shape, and the 17 hand-off views were built from this
+route and each read back (`make views`, `make check-views`). The sign-off
+run of this route had not run when this README was written. The router needs about 45 GB whatever its thread count, so the
 route runs alone on the machine. The last full sign-off run is run 16, of
 the previous freeze at eight contexts, which ended with `SIGNOFF FAIL`
 (`runs/signoff.csv`). Its misses are listed in `signoff/pending` with their
