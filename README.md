@@ -75,7 +75,7 @@ one flat level, so its own timing is the flat timing.
 | Clock slew, skew and trunk layers on routed wires, SS func | 60 ps, 80 ps, 95% | slew 65.1 / 47.9 ps (6 pins over), skew 43.3 / 25.8 ps, trunks 91.1% on M6 and M7 | run 21, make check-clocks, flow b652add |
 | Data slew on the routed block, SS | 100 ps | 33 pins over, worst 186.0 ps (scan_mode buffer in the core reset synchronizer) | run 21, ECO stage report |
 | Sign-off command on the routed block: slack, clocks, electrical, DRC, LVS, RTL against netlist, crossings, IR | see the specification | not run on the frozen RTL's layout; run 16's misses are in `signoff/pending` | run 16, f8246de |
-| Scan shift through 16 chains, four-state reset | pass | reset: pass on run 21's routed netlist (four-stage synchronizers; readies low from edge 3, control outputs known from edge 5); scan shift: pass on run 16's routed netlist, run 21 not recorded | run 21, make reset-sim; run 16, make scan-sim |
+| Scan shift through 16 chains, four-state reset | pass | pass on run 21's routed netlist: 16 chains, 21,260 flops, 2,404 bits checked at scan_out; four-stage synchronizers, readies low from edge 3, control outputs known from edge 5 | run 21, make scan-sim reset-sim |
 | Power | see the specification | 77.2 mW on run 16 (estimate) | run 16, signoff run |
 
 Every figure that rests on the fakeram macro views is an estimate, because
