@@ -214,10 +214,15 @@ set hold_cells {HB4xp67_ASAP7_75t_R 36.0 BUFx2_ASAP7_75t_R 14.0}
 set misses [hold_pins $hold_margin 20 [lindex $hold_cells 3]]
 lappend misses {*}[slow_hold_pins $hold_margin 20 55.0 $misses]
 set setup_misses [expr {[sta::worst_slack -max] < 0.0}]
-note "$slew_misses slew misses, [llength $clock_drivers] clock drivers, [llength $misses] hold pins and\
-  [expr {$setup_misses ? "setup" : "no setup"}] misses left after the swaps"
+set hold_misses [expr {[sta::worst_slack -min] < 0.0}]
+note "$slew_misses slew misses, [llength $clock_drivers] clock drivers, [llength $misses] hold pins under the margin,\
+  [expr {$hold_misses ? "hold" : "no hold"}] and [expr {$setup_misses ? "setup" : "no setup"}] misses left after the swaps"
+# Cells change only for a miss against a limit. A hold slack between zero and the margin alone does not start them:
+# in run 22 six endpoints left at +2.0 to +5 ps by the swaps started a reroute of the whole block that had not ended
+# after 3 hours (an incremental detailed route here costs about as much as the route stage). Where cells change for
+# another miss, the hold pads still bring every pin up to the margin.
 set rerouted 0
-if {$slew_misses || [llength $clock_drivers] || [llength $misses] || $setup_misses} {
+if {$slew_misses || [llength $clock_drivers] || $hold_misses || $setup_misses} {
   set rerouted 1
 
   # Stop before routing where the router would not fit the memory free (about 45 GB for this block, as in the route
@@ -234,7 +239,12 @@ if {$slew_misses || [llength $clock_drivers] || [llength $misses] || $setup_miss
   remove_fillers
   set snapshot [placement_snapshot]
   global_route -start_incremental
-  if {$slew_misses} { repair_design -slew_margin 10 -cap_margin 10 }
+  # With scan_mode free, since the resizer passes over nets that case analysis holds constant (flow/grt.tcl)
+  if {$slew_misses} {
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_mode]
+  }
   if {$setup_misses} { repair_timing -setup -sequence "sizeup,swap" -setup_margin 5 -max_passes 20 }
   note "[pad_pins $hold_cells $misses 6 eco_hold] hold cells inserted"
   set split_nets [fix_clock_drivers $clock_drivers]

@@ -60,7 +60,12 @@ repair_timing -setup -setup_margin 10 -max_passes 20
 # Repair data slew with a tenth of the limit to spare. Run 21 repaired slew only after the tree, and its extraction
 # read 33 pins over 100 ps at SS (186 ps at the core reset synchronizer's scan_mode buffer). With a fifth to spare, a
 # trial on run 21's tree buffered 1,170 nets (+1.0% of cell area), and setup after the resizer read 10 ps worse.
+# The resizer passes over nets that case analysis holds constant, while sign-off judges their slew in every mode: with
+# scan_mode held at 0 here, its net from the port buffer to the two reset synchronizers (6 pins) kept 312 ps at SS on
+# run 23's placement through every repair, and run 21's sign-off run read 186 ps there. The repair runs with it free.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 report_stage $out routed_global_sized global_routing
 setup_swaps 10 -1000 4 3
 report_stage $out routed_global_swapped global_routing
