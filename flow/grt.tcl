@@ -102,6 +102,27 @@ if {[file exists $out/congestion_repair_timing.rpt]} {
   utl::error FLW 4 "incremental global route left $cells overflowing global cells ($out/congestion_repair_timing.rpt)"
 }
 estimate_parasitics -global_routing
+
+# Repair slew once more on the routed estimate, after the hold pads and clock drivers. Run 23's stage without this pass
+# ended with two pins over the limit (159 ps at a buffer that an AND3x1 drives), made after the first repair; each
+# such pin would start the routed ECO's cell changes, which reroute the whole block. Buffers that the resizer adds are
+# legalized and their nets routed again incrementally, as for the hold pads.
+set slew_report [sta::redirect_string_begin; report_check_types -max_slew -violators; sta::redirect_string_end]
+set slew_misses [regexp -all -line {\(VIOLATED\)} $slew_report]
+note "$slew_misses slew misses after the hold pads and clock drivers"
+if {$slew_misses} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_mode]
+  global_route -start_incremental
+  place_hold_cells
+  file delete -force $out/congestion_slew.rpt
+  global_route -end_incremental -congestion_report_file $out/congestion_slew.rpt
+  if {[file exists $out/congestion_slew.rpt]} {
+    utl::error FLW 11 "incremental global route after the slew repair left overflow ($out/congestion_slew.rpt)"
+  }
+  estimate_parasitics -global_routing
+}
 check_placement -verbose
 global_connect
 
