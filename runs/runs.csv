@@ -55,3 +55,6 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 22,RTL 1e6d1bc frozen (synthesis 964d7c4; 8 threads),tree stage (small hold misses padded too),-76.7,18.5,,0.8,,,,162999,20,routing.rst
 22,RTL 1e6d1bc frozen (flow 49e2c42; 6 threads),global route with all resizer moves and slew; clock and hold repair,8.2,13.0,0.0,5.3,0,,20479,163972,22,routing.rst
 22,RTL 1e6d1bc frozen (flow 49e2c42; 14 threads),detailed route: converged after nine router iterations (peak 48.9 GB with swap; 581712 fillers),,,,,,0,,163972,154,routing.rst
+23,RTL 1e6d1bc frozen (synthesis 964d7c4; 8 threads),placement (repeats run 22),-56.3,-9.0,-2590.3,25.5,,,,156302,19,routing.rst
+23,RTL 1e6d1bc frozen (synthesis 964d7c4; 8 threads),tree stage (repeats run 22),-76.7,18.5,,0.8,,,20397,162999,11,routing.rst
+23,RTL 1e6d1bc frozen (flow 15940d6; 6 threads),global route with slew repaired on the scan_mode net and again after the hold pads (no pin over 100 ps),8.5,12.7,0.0,5.3,0,,20481,163984,25,routing.rst
