@@ -163,12 +163,19 @@ $(BUILD)/route/eco.spef: $(KEYS)/extract_routed.key
 	GSE_EXTRACT=routed $(OPENROAD) flow/extract.tcl > $(@D)/extract_routed.log 2>&1 || { tail -40 $(@D)/extract_routed.log; exit 1; }
 
 # Setup, hold and slew ECO on extracted wires, then the netlist, DEF and SDC
-$(KEYS)/eco.key: flow/eco.tcl flow/vt_swap.tcl $(CORNERS_TCL) $(SETUP) $(SDC_FUNC) $(BUILD)/route/routed.odb $(BUILD)/route/eco.spef FORCE
+# ECO_SWAPS_ONLY=1 leaves the misses that the swaps cannot close, with no cell change and no reroute; it is keyed
+ECO_SWAPS_ONLY ?= 0
+$(KEYS)/eco.settings: FORCE
+	@mkdir -p $(KEYS)
+	@echo "ECO_SWAPS_ONLY=$(ECO_SWAPS_ONLY)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(KEYS)/eco.key: flow/eco.tcl flow/vt_swap.tcl $(CORNERS_TCL) $(SETUP) $(SDC_FUNC) $(BUILD)/route/routed.odb $(BUILD)/route/eco.spef \
+  $(KEYS)/eco.settings FORCE
 	$(update_key)
 # The ECO routes again only where it changed cells, and the router then takes as much memory as the route stage
 $(BUILD)/route/final.odb: private override THREADS = $(ROUTE_THREADS)
 $(BUILD)/route/final.odb: $(KEYS)/eco.key
-	$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -40 $(@D)/eco.log; exit 1; }
+	GSE_ECO_SWAPS_ONLY=$(ECO_SWAPS_ONLY) $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -40 $(@D)/eco.log; exit 1; }
 route: $(BUILD)/route/final.odb
 $(BUILD)/route/gse.v $(BUILD)/route/gse.def $(BUILD)/route/gse.sdc: $(BUILD)/route/final.odb ;
 

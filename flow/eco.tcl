@@ -200,7 +200,13 @@ proc route_changes {out tries} {
 set hold_margin 5
 set setup_guard 40
 set hold_guard 15
-setup_swaps 0 $hold_guard 4 3
+# Where the guard leaves a path under zero, smaller guards follow: a swap to SLVT takes a few ps of hold at FF, and the
+# hold swaps below take other cells, with setup room, back to RVT. In run 23 one path (-2.6 ps, 25 cells) kept its
+# miss at the guard of 15 ps, and that miss alone started a reroute of the whole block.
+foreach guard [list $hold_guard 8 4 0] {
+  if {[sta::worst_slack -max] >= 0.0} break
+  setup_swaps 0 $guard 4 3
+}
 hold_swaps $hold_margin $setup_guard 3
 slew_swaps
 report_stage $out eco_swapped extracted
@@ -215,14 +221,18 @@ set misses [hold_pins $hold_margin 20 [lindex $hold_cells 3]]
 lappend misses {*}[slow_hold_pins $hold_margin 20 55.0 $misses]
 set setup_misses [expr {[sta::worst_slack -max] < 0.0}]
 set hold_misses [expr {[sta::worst_slack -min] < 0.0}]
-note "$slew_misses slew misses, [llength $clock_drivers] clock drivers, [llength $misses] hold pins under the margin,\
-  [expr {$hold_misses ? "hold" : "no hold"}] and [expr {$setup_misses ? "setup" : "no setup"}] misses left after the swaps"
+note "after the swaps: $slew_misses slew misses, [llength $clock_drivers] clock drivers, [llength $misses] hold pins\
+  under the margin, hold [expr {$hold_misses ? "missed" : "met"}], setup [expr {$setup_misses ? "missed" : "met"}]"
 # Cells change only for a miss against a limit. A hold slack between zero and the margin alone does not start them:
 # in run 22 six endpoints left at +2.0 to +5 ps by the swaps started a reroute of the whole block that had not ended
 # after 3 hours (an incremental detailed route here costs about as much as the route stage). Where cells change for
 # another miss, the hold pads still bring every pin up to the margin.
+# GSE_ECO_SWAPS_ONLY=1 (make ECO_SWAPS_ONLY=1) stops here with the misses left, for a sign-off run in a session without room for the reroute
+set swaps_only [expr {[info exists ::env(GSE_ECO_SWAPS_ONLY)] && $::env(GSE_ECO_SWAPS_ONLY)}]
 set rerouted 0
-if {$slew_misses || [llength $clock_drivers] || $hold_misses || $setup_misses} {
+if {($slew_misses || [llength $clock_drivers] || $hold_misses || $setup_misses) && $swaps_only} {
+  note "GSE_ECO_SWAPS_ONLY=1: no cell change made; the misses above stay in the routed block"
+} elseif {$slew_misses || [llength $clock_drivers] || $hold_misses || $setup_misses} {
   set rerouted 1
 
   # Stop before routing where the router would not fit the memory free (about 45 GB for this block, as in the route
@@ -267,7 +277,7 @@ if {$slew_misses || [llength $clock_drivers] || $hold_misses || $setup_misses} {
   global_connect
   check_placement -verbose
 }
-note [expr {$rerouted ? "cells changed and routed again" : "no cell change needed after the swaps"}]
+note [expr {$rerouted ? "cells changed and routed again" : "no cell changed after the swaps"}]
 
 report_stage $out final [expr {$rerouted ? "global_routing" : "extracted"}]
 
