@@ -207,6 +207,28 @@ foreach guard [list $hold_guard 8 4 0] {
   if {[sta::worst_slack -max] >= 0.0} break
   setup_swaps 0 $guard 4 3
 }
+
+# The path swaps start at the launch register's output, so its clock-to-output is never a candidate. In run 23 the one
+# path left (-2.6 ps) had every data cell in SLVT, and its launch register (78.6 ps from clock to QN at SS) in LVT.
+# Each launch register of a path still under zero goes to SLVT where its output keeps hold slack over the guard.
+proc launch_swaps {guard} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  set starts [lmap path $paths {get_property [lindex [get_property $path points] 0] pin}]
+  unset paths
+  set chosen {}
+  foreach pin $starts {
+    if {[get_property $pin is_port]} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set hold [get_property $pin slack_min]
+    if {[string is double -strict $hold] && $hold < $guard} continue
+    dict set chosen [$inst getName] $inst
+  }
+  set done 0
+  foreach inst [dict values $chosen] { incr done [swap_flavour $inst SL] }
+  note "launch registers: [llength $starts] paths under 0 ps, $done registers swapped to SLVT"
+}
+if {[sta::worst_slack -max] < 0.0} { launch_swaps 4 }
 hold_swaps $hold_margin $setup_guard 3
 slew_swaps
 report_stage $out eco_swapped extracted
