@@ -58,3 +58,5 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 23,RTL 1e6d1bc frozen (synthesis 964d7c4; 8 threads),placement (repeats run 22),-56.3,-9.0,-2590.3,25.5,,,,156302,19,routing.rst
 23,RTL 1e6d1bc frozen (synthesis 964d7c4; 8 threads),tree stage (repeats run 22),-76.7,18.5,,0.8,,,20397,162999,11,routing.rst
 23,RTL 1e6d1bc frozen (flow 15940d6; 6 threads),global route with slew repaired on the scan_mode net and again after the hold pads (no pin over 100 ps),8.5,12.7,0.0,5.3,0,,20481,163984,25,routing.rst
+23,RTL 1e6d1bc frozen (flow 15940d6; 14 threads),detailed route: converged after ten router iterations (peak 49.0 GB with swap; 581649 fillers),,,,,,0,,163984,169,routing.rst
+23,RTL 1e6d1bc frozen (flow eaaad4a; 14 threads),routed ECO on the extraction: threshold-voltage swaps only (launch register of the last path to SLVT; no slew miss; hold at FF; no cell change),4.9,30.6,0.0,0.5,,0,20481,163984,8,routing.rst
