@@ -19,6 +19,11 @@ YOSYS = GSE_BUILD=$(abspath $(BUILD)) TMPDIR=/tmp /usr/bin/time -f "%e s, %M kB"
 SETUP := flow/setup.tcl
 SDC_FUNC := constraints/func.sdc
 
+# Keep every file that a pattern rule makes, the stage keys above all: make deletes such intermediate files after a
+# run, and a key made again gets a new date, so that the views, timing sessions and layout after it were all made
+# again in the next run although no input had changed
+.SECONDARY:
+
 .PHONY: ci-layout all libs synth floorplan pdn power-sources check-power-sources check-gds-cases global place ir cts grt congestion route gds views signoff ci-flow check-floorplan check-floorplan-cases early early-global function ci FORCE
 all: place
 
