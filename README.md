@@ -41,16 +41,19 @@ trunks' share of M6 and M7 (91.1% against 95%).
 Run 22 answers them with a synthesis that the RTL check proves (all 21,299
 registers; the check and the crossing check pass in every item on run 22's
 routed netlist, `runs/rtl_check.rst`), which keeps the outline, and with
-repairs moved ahead
-of the detailed route: the global-route stage meets setup (+8.2 ps) and
-hold (+5.3 ps) on the routed estimate after repairing slew, clock drivers
-and hold to 10 ps, and the routed ECO adds cells where swaps cannot close
-a miss (`runs/routing.rst`, *Run 22*). The crossing entry is removed. Run
-22's detailed route converged to no violation in 2 hours 34 minutes. On its
-extraction the ECO's swaps met setup (+2.5 ps) and hold (+2.0 ps) with no
-clock pin over 55 ps, and left nine data pins over 100 ps of slew; the
-ECO's repair of those nets was being routed when this README was written,
-so run 22 has no views, reports or sign-off run yet. The router needs about 45 GB whatever
+repairs moved ahead of the detailed route (`runs/routing.rst`, *Run 22*).
+Its build was lost before its ECO ended, so run 23 builds the same RTL and
+synthesis again, with slew repaired on the scan_mode net, which case
+analysis had hidden from the resizer, and once more after the hold pads at
+global route (`runs/routing.rst`, *Run 23*). Run 23's detailed route
+converged to no violation in 2 hours 49 minutes, and its routed ECO closed
+every miss by threshold-voltage swaps alone, with no cell change and no
+reroute. On its extraction, one session a mode and corner, setup and hold
+are met in all twelve (setup +4.9 ps at SS func, hold +0.5 ps at FF func,
+`runs/routed_timing.txt`), and `make check-clocks` passes clock slew
+(47.5 ps at SS) and skew (55.0 / 15.1 ps) in every mode and corner but
+fails the trunk share (86.8% on M6 and M7 against 95%). Run 23's `make
+signoff` run was under way when this was written. The router needs about 45 GB whatever
 its thread count, so the route runs alone on the machine. Every figure in
 the table names its run and commit. The block is one flat level, so its
 own timing is the flat timing.
@@ -85,8 +88,11 @@ own timing is the flat timing.
 | Sign-off command on the routed block | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (routing, DRC, LVS, clocks and port skew, IR, power, timing constraints, function); open are rtl (534 registers), slack (hold), electrical (slew) and one crossing entry, now removed | run 21, signoff run, 1e6d1bc, flow b652add |
 | Skew at port registers (signoff clocks) | 45.5 ps core_clk, 41.7 ps port_clk | 12.2 / 10.1 ps at SS | run 21, signoff run |
 | RTL against netlist (signoff rtl) | every register proved | 534 of 21,285 not proved on run 21; every item passes on run 22's routed netlist before the ECO's reroute, and crossings too | run 21 signoff run; run 22, signoff --only rtl,crossings (runs/rtl_check.rst) |
-| Setup and hold at global route, run 22 (routed estimate, SS) | not negative | setup +8.2 / +13.0 ps, hold +5.3 ps, 163,972 cells, 59.8% | run 22, 964d7c4, flow 49e2c42 |
-| Run 22 routed and extracted, after the ECO's swaps (SS and FF in one session) | setup and hold not negative, clock slew 60 ps, data slew 100 ps | setup +2.5 / +31.0 ps, hold +2.0 ps, no clock pin over 55 ps, 9 data pins over 100 ps; the router converged to 0 violations in 2 h 34 min | run 22, flow 49e2c42, ECO stage report |
+| Setup and hold at global route, run 23 (routed estimate, SS) | not negative, no data pin over 100 ps | setup +8.5 / +12.7 ps, hold +5.3 ps, 0 pins over 100 ps, 163,984 cells, 59.8% | run 23, 964d7c4, flow 15940d6 |
+| Detailed route, run 23 | no violation, within about four hours | 0 after ten router iterations in 2 h 49 min at 14 threads, peak 49.0 GB (about 7 GB in swap) | run 23, flow 15940d6 |
+| Routed ECO, run 23 (SS and FF in one session, extracted) | setup and hold not negative, data slew 100 ps, clock slew 55 ps | setup +4.9 / +30.6 ps, hold +0.5 ps, 0 data pins over 100 ps, 0 clock pins over 55 ps, by threshold-voltage swaps alone (no cell changed, nothing routed again) | run 23, flow eaaad4a |
+| Setup and hold on the routed block, run 23, one session a mode and corner | not negative | met in all twelve: setup +4.9 ps at SS func (worst), hold +0.5 ps at FF func (worst), +3.1 ps at FF shift, +7.3 ps at FF func_bol | run 23, make report-timing, eaaad4a |
+| Clock slew, skew and trunk layers on routed wires, run 23, every mode and corner | 60 ps, 80 ps, 95% | slew 47.5 / 43.0 ps (core_clk / port_clk, SS), skew 55.0 / 15.1 ps, trunks 86.8% on M6 and M7 (fails) | run 23, make check-clocks, eaaad4a |
 | Scan shift through 16 chains, four-state reset | pass | pass on run 21's routed netlist: 16 chains, 21,260 flops, 2,404 bits checked at scan_out; four-stage synchronizers, readies low from edge 3, control outputs known from edge 5 | run 21, make scan-sim reset-sim |
 | Power | see the specification | 78.75 mW on the workload at TT (estimate) | run 21, signoff run |
 
