@@ -60,3 +60,4 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 23,RTL 1e6d1bc frozen (flow 15940d6; 6 threads),global route with slew repaired on the scan_mode net and again after the hold pads (no pin over 100 ps),8.5,12.7,0.0,5.3,0,,20481,163984,25,routing.rst
 23,RTL 1e6d1bc frozen (flow 15940d6; 14 threads),detailed route: converged after ten router iterations (peak 49.0 GB with swap; 581649 fillers),,,,,,0,,163984,169,routing.rst
 23,RTL 1e6d1bc frozen (flow eaaad4a; 14 threads),routed ECO on the extraction: threshold-voltage swaps only (launch register of the last path to SLVT; no slew miss; hold at FF; no cell change),4.9,30.6,0.0,0.5,,0,20481,163984,8,routing.rst
+23,RTL 1e6d1bc frozen (flow eaaad4a; 1 thread a session),routed and extracted: make report-timing in every mode and corner (setup and hold met in all twelve) and make check-clocks (slew 47.5/43.0 ps; skew 55.0/15.1 ps; trunks 86.8% on M6 and M7),4.9,30.6,0.0,0.5,,0,20481,163984,15,routing.rst
