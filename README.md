@@ -10,7 +10,7 @@ element writes a cycle, with byte masks and an atomic opcode. The block `gse`
 is closed flat on ASAP7 at a long-life grade, with core_clk at 1.1 GHz,
 port_clk at 1.2 GHz and 11 SRAM macros.
 
-![Routed block of run 21 (RTL 1e6d1bc, flow b652add), drawn by flow/image.tcl](runs/routed.png)
+![Routed block of run 23 (RTL 1e6d1bc, flow eaaad4a), drawn by flow/image.tcl](runs/routed.png)
 
 The block is **not signed off**. The RTL is frozen at commit 1e6d1bc with four
 descriptor contexts, and the outline derived from that synthesis is a core
