@@ -292,41 +292,43 @@ own. Every figure that rests on them is an estimate:
 Open items
 ----------
 
-The block is not signed off. The last sign-off run is run 21's (RTL
-1e6d1bc, flow b652add), which gave ``SIGNOFF FAIL``; its open items stand
-in the sign-off's list of pending rows. Run 22 is built from the synthesis
-that the RTL check proves, with the repairs below moved ahead of the
-detailed route; its route had not ended when this was written.
+The block is not signed off. The newest sign-off run is run 23's (RTL
+1e6d1bc, synthesis 964d7c4, flow eaaad4a), made on its routed database with
+the ECO closed by threshold-voltage swaps alone; its figures are in
+``runs/signoff.csv`` and ``runs/routing.rst`` (*Run 23*). Its electrical
+and slack checks passed every design item and failed only because their
+pending rows were still listed; with those rows removed, ``signoff run
+--only electrical,slack`` on the same layout passes both (25 of 25 and 72
+of 72 items). A full sign-off run without the rows has not been made.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Routing, DRC, LVS, IR, power, port skew
-     - Pass on run 21: no rule violation, open or short; the DRC deck clean
-       in its windows; static drop 1.06% on VDD and 1.24% on VSS; port skew
-       12.2 ps on ``core_clk`` and 10.1 ps on ``port_clk`` at SS.
+   * - DRC, LVS, power, crossings, netlist against RTL, placement, grid
+     - Pass on run 23's sign-off run.
    * - Slack
-     - Run 21: setup met in every mode and corner (+1.0 ps at SS in
-       ``func``); hold -13.4 ps at FF, -7.7 ps at TT and -7.0 ps at SS,
-       mostly on scan inputs fed by the previous flop of the chain. Run 22
-       pads hold to 10 ps at global route (+5.3 ps there, setup +8.2 ps).
+     - Run 23: setup and hold met in every mode and corner (setup +4.9 ps
+       at SS ``func``, hold +0.5 ps at FF ``func``); the sign-off command's
+       slack check passes every item.
    * - Slew (``electrical``)
-     - Run 21: 33 pins over 100 ps at SS, worst 186 ps at the scan_mode
-       buffer of the core reset synchronizer. Run 22 repairs slew at global
-       route and in the routed ECO.
-   * - Netlist against RTL (``rtl``), crossings
-     - Run 21: 534 registers unproved, through synthesis, and one crossing
-       entry that matched nothing. Run 22's routed netlist passes both
-       checks in every item.
-   * - Clock slew and trunk layers (project's clock check)
-     - Run 21, SS: slew 65.1 ps on ``core_clk`` at six tree inputs (limit
-       60), 47.9 ps on ``port_clk``; 91.1% of the trunk wire on M6 and M7
-       (limit 95%). Skew 43.3 and 25.8 ps (limit 80) passes. Run 22 splits
-       the two nets behind the slew miss. The trunk share is limited by
-       the router's drops to the buffer pins on M3 and M5, about 0.47 um a
-       pin over some 1,450 pins.
+     - Run 23: no pin over 100 ps; the sign-off command's electrical check
+       passes every item. The scan_mode net, which case analysis holds
+       constant, is repaired with the case analysis lifted.
+   * - Clock slew and skew (project's clock check)
+     - Run 23, every mode and corner: slew 47.5 ps on ``core_clk`` and
+       43.0 ps on ``port_clk`` at SS (limit 60); skew 55.0 and 15.1 ps
+       (limit 80).
+   * - Clock trunk layers (project's clock check)
+     - Open: 86.8% of the trunk wire on M6 and M7 in run 23 (limit 95%;
+       best 91.1% in run 21). The router reaches the tree buffers' pins on
+       M2 to M5, 0.60 um a pin, and five nets carry 434 um off those layers.
+   * - Hold margin for flat timing at the top
+     - The block keeps 0.5 ps of hold at FF, not the 5 ps that flat timing
+       at a top can take (*closing traps of the sign-off command*, asap7 at
+       size); a top that times the block flat should expect up to about
+       5 ps less hold at the block's registers.
    * - Block size
      - 156,456 placed cells against the 50,000 of the specification's
        estimate; the plan's corrected size is about 155,000 placed
