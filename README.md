@@ -86,7 +86,7 @@ own timing is the flat timing.
 | Clock slew, skew and trunk layers on routed wires, SS func | 60 ps, 80 ps, 95% | slew 65.1 / 47.9 ps (6 pins over), skew 43.3 / 25.8 ps, trunks 91.1% on M6 and M7 | run 21, make check-clocks, flow b652add |
 | Data slew on the routed block | 100 ps | 33 pins over at SS, 9 at TT, 5 at FF, worst 186 ps (scan_mode buffer in the core reset synchronizer) | run 21, signoff run, 1e6d1bc |
 | Sign-off command on the routed block | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (routing, DRC, LVS, clocks and port skew, IR, power, timing constraints, function); open are rtl (534 registers), slack (hold), electrical (slew) and one crossing entry, now removed | run 21, signoff run, 1e6d1bc, flow b652add |
-| Sign-off command on run 23 | SIGNOFF PASS | run under way when this was written: 20 checks passed (lock, size, design, structure, bench, coverage, equiv, rtl, gatesim, mutants, drc, lvs, placement, grid, crossings, power, parasitics, macros, corners, ir); electrical and slack passed every design item and failed only on their stale pending rows, and pass with the rows removed (signoff --only electrical,slack); exceptions, constrained, clocks, sdc and routing had not ended | run 23, eaaad4a, runs/signoff_run23.txt |
+| Sign-off command on run 23 | SIGNOFF PASS | run under way when this was written: 24 checks passed (lock, size, design, structure, bench, coverage, equiv, rtl, gatesim, mutants, drc, lvs, placement, grid, crossings, power, parasitics, macros, corners, ir, exceptions, clocks, constrained, sdc); electrical and slack passed every design item and failed only on their stale pending rows, and pass with the rows removed (signoff --only electrical,slack); routing had not ended | run 23, eaaad4a, runs/signoff_run23.txt |
 | Skew at port registers (signoff clocks) | 45.5 ps core_clk, 41.7 ps port_clk | 12.2 / 10.1 ps at SS | run 21, signoff run |
 | RTL against netlist (signoff rtl) | every register proved | 534 of 21,285 not proved on run 21; every item passes on run 22's routed netlist before the ECO's reroute, and crossings too | run 21 signoff run; run 22, signoff --only rtl,crossings (runs/rtl_check.rst) |
 | Setup and hold at global route, run 23 (routed estimate, SS) | not negative, no data pin over 100 ps | setup +8.5 / +12.7 ps, hold +5.3 ps, 0 pins over 100 ps, 163,984 cells, 59.8% | run 23, 964d7c4, flow 15940d6 |
