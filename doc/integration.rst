@@ -125,7 +125,8 @@ Clocks and resets
 assumes no frequency or phase relation between them, so you can drive
 ``port_clk`` from the network port's clock and ``core_clk`` from the NIC's
 core clock. Each instance's clocks are its own. Both clocks must run whenever
-either reset is asserted.
+either reset is asserted. Outside reset ``port_clk`` may stop or run slower,
+and egress then waits.
 
 ``core_rst_n`` and ``port_rst_n`` are active low and asynchronous at the
 ports. Each passes through a four-stage synchronizer in its own domain, for
@@ -154,7 +155,7 @@ resets together.
        next ``ing_first``. While ``host_active`` is low the host drops the
        responses it owes this instance and returns no credit.
      - A packet whose header has been sent is finished to its length with
-       ``egr_last`` and ``egr_error``. Up to three beats already fetched
+       ``egr_last``, and with ``egr_error`` if any of its beats is zeroed. Up to three beats already fetched
        keep their data, and every later beat is zero. Packets not yet
        started are dropped, and egress stays idle until the core side is out
        of reset.

@@ -61,7 +61,8 @@ Clocks and resets
      - 16
      - Scan chain outputs.
 
-Both clocks must run while either reset is asserted. Each reset is sampled
+Both clocks must run while either reset is asserted. Outside reset
+``port_clk`` may stop or run slower, and egress then waits. Each reset is sampled
 by its own domain through four register stages, for assertion and for
 release alike. Let edge 1 be the first rising edge of the domain's clock at
 which the reset port reads low:
@@ -175,15 +176,18 @@ Descriptor
    * - 0
      - 15:13
      - scale
-     - Indexed: left shift applied to each offset (0 to 7).
+     - Indexed: left shift applied to each offset (0 to 7). Ignored for
+       strided descriptors.
    * - 0
      - 16
      - wide
-     - Indexed: 0 for 32-bit offsets, 1 for 64-bit offsets.
+     - Indexed: 0 for 32-bit offsets, 1 for 64-bit offsets. Ignored for
+       strided descriptors.
    * - 0
      - 17
      - signed
-     - Indexed: 1 sign-extends offsets, 0 zero-extends them.
+     - Indexed: 1 sign-extends offsets, 0 zero-extends them. Ignored for
+       strided descriptors.
    * - 0
      - 19:18
      - reserved
@@ -231,15 +235,17 @@ Descriptor
    * - 2
      - 63:0
      - stride0
-     - Signed byte distance between elements of a row.
+     - Signed byte distance between elements of a row. Ignored for indexed
+       descriptors.
    * - 2
      - 127:64
      - stride1
-     - Signed byte distance between rows.
+     - Signed byte distance between rows. Ignored for indexed descriptors.
    * - 3
      - 63:0
      - stride2
-     - Signed byte distance between planes.
+     - Signed byte distance between planes. Ignored for indexed
+       descriptors.
    * - 3
      - 127:64
      - route
@@ -360,7 +366,8 @@ Registers
      - RC
      - 0
      - Ingress packets dropped for a context without an active scatter
-       descriptor. Saturates at 0xFFFF. A read clears it.
+       descriptor. Saturates at 0xFFFF. A read clears it. A drop is counted
+       when its ``INGRESS_DROP`` completion is queued.
    * - 0x04
      - ``CONTEXTS``
      - RO
@@ -437,7 +444,8 @@ A strided or indexed scatter completes when its last element write has been
 issued. A gather completes when the port side has accepted the last beat of
 its last packet on the egress stream, or when that packet was lost to a port
 reset. Completions of different contexts may come in any order. Completions
-queue inside the engine; while ``cmd_cpl_ready`` is low and the queue is
+of configuration packets, rejected descriptors and unknown commands come in
+command order. Completions queue inside the engine; while ``cmd_cpl_ready`` is low and the queue is
 full, the engine stops accepting commands and ingress packets.
 
 Gather
@@ -563,7 +571,8 @@ An indexed element whose address is not a multiple of its size is not
 written. Its data is consumed, its write credit is returned, and the
 descriptor completes with ``MISALIGNED``.
 
-A packet for a context that has no active scatter descriptor is consumed at
+A scatter descriptor is active until its last element write is issued. A
+packet for a context that has no active scatter descriptor is consumed at
 full rate, written nowhere, counted in ``INGRESS_DROPS`` and reported by an
 ``INGRESS_DROP`` completion. A packet for a scatter descriptor that is
 waiting for its fence waits, with ``ing_ready`` low, until the fence is
@@ -833,8 +842,10 @@ host must drop every response it still owes for this engine's reads (read and
 index lanes), send no response and return no credit. Writes issued before
 the reset may be performed or dropped, but the host must settle every one of
 them, and return no credit for them, before it grants write credits afresh.
-After ``host_active`` rises, the host grants every lane its credits afresh,
-with tags starting unused.
+Reads and writes presented while ``host_active`` is low are treated as those
+issued before the reset: the host drops the reads and performs or drops the
+writes. After ``host_active`` rises, the host grants every lane its credits
+afresh, with tags starting unused.
 
 Where requests meet
 -------------------
@@ -901,7 +912,8 @@ Resets with traffic in flight
        progress is discarded, and so are beats up to the next
        ``ing_first`` after reset.
      - A packet whose header has been sent is finished up to its length,
-       with ``egr_last`` and ``egr_error``. Up to three payload beats that
+       with ``egr_last``, and with ``egr_error`` if any of its beats is
+       zeroed. Up to three payload beats that
        the port side had already fetched go out with their data; every
        later beat of the packet is zero. Packets not yet
        started are dropped. Egress then stays idle until the core side is
@@ -939,7 +951,10 @@ packet.
   stream takes one beat a port cycle.
 * Egress sends one header beat for each packet. At 1.2 GHz against 1.1 GHz
   this keeps four 8-byte elements a core cycle for packets of 12 payload
-  beats or more. Shorter packets are limited by the header beat.
+  beats or more. Shorter packets are limited by the header beat. A packet
+  opens at most every second core cycle, so one-beat packets of 8-byte
+  elements keep 2 elements a cycle (2,000 per 1,000 core cycles), below the
+  header beat's 2,182.
 * Scatter keeps four elements a cycle for any packet length, because the
   header is on the sideband.
 * At most 128 groups (512 reads) are in flight; a lane needs about as many
