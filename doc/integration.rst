@@ -154,10 +154,11 @@ resets together.
        ingress packet in progress is discarded, with every beat up to the
        next ``ing_first``. While ``host_active`` is low the host drops the
        responses it owes this instance and returns no credit.
-     - A packet whose header has been sent is finished to its length with
-       ``egr_last``, and with ``egr_error`` if any of its beats is zeroed. Up to three beats already fetched
-       keep their data, and every later beat is zero. Packets not yet
-       started are dropped, and egress stays idle until the core side is out
+     - A packet whose header is on ``egr_valid``, or has been accepted, is
+       finished to its length with ``egr_last``, and with ``egr_error`` if
+       any of its beats is zeroed. Up to three beats already fetched keep
+       their data, and every later beat is zero. Every other packet is
+       dropped, and egress stays idle until the core side is out
        of reset.
    * - ``port_rst_n``
      - The open packet's remaining beats are dropped. Every gather descriptor

@@ -518,7 +518,11 @@ A scatter descriptor writes its elements as ingress packets for its context
 bring them. It is active, and takes packets, no later than the 64th core cycle after
 its last command beat is accepted or after its context becomes free,
 whichever is later, or after its fence is met if that is later still. A
-packet that arrives earlier may be dropped. Packets for one context are taken in order, and their elements
+packet's fate is decided by its context's state when its first beat is
+accepted. A packet that arrives before the descriptor's last command beat is
+accepted is never written by that descriptor, and one that arrives after that
+beat but before that bound may be dropped.
+Packets for one context are taken in order, and their elements
 are written in descriptor order. The ingress packet format is the gather
 payload format with the header on the sideband.
 
@@ -561,8 +565,12 @@ payload format with the header on the sideband.
 A packet is the beats from one with ``ing_first`` to the next with
 ``ing_last``, both on one beat for a single-beat packet, at most 64 beats.
 Beats that arrive outside a packet are consumed and discarded. A packet
-delivers ``min(ing_count, 32 / size * beats)`` elements. If that is less than
-``ing_count``, the descriptor completes with ``INGRESS_SHORT``. Elements
+delivers ``min(ing_count, 32 / size * beats)`` elements. The elements that a
+short packet misses are not written, and the next packet continues after the
+elements that its ``ing_count`` announced. The descriptor completes with
+``INGRESS_SHORT`` once the counts of its packets cover it, and data counts its
+elements not written. A short packet that still brings every element that its
+descriptor has left completes it with ``OK``. Elements
 beyond ``ing_count`` in the last beats are ignored. If a packet brings more
 elements than the descriptor has left, the excess is ignored and the
 descriptor completes when its last element is written.
@@ -911,12 +919,12 @@ Resets with traffic in flight
        is sent for them. ``host_active`` falls. The ingress packet in
        progress is discarded, and so are beats up to the next
        ``ing_first`` after reset.
-     - A packet whose header has been sent is finished up to its length,
-       with ``egr_last``, and with ``egr_error`` if any of its beats is
-       zeroed. Up to three payload beats that
-       the port side had already fetched go out with their data; every
-       later beat of the packet is zero. Packets not yet
-       started are dropped. Egress then stays idle until the core side is
+     - A packet whose header is on ``egr_valid``, or has been accepted,
+       when the port side sees the reset is finished up to its length, with
+       ``egr_last``, and with ``egr_error`` if any of its beats is zeroed. Up
+       to three payload beats that the port side had already fetched go out
+       with their data, and every later beat of the packet is zero. Every
+       other packet is dropped. Egress then stays idle until the core side is
        out of reset.
    * - Port reset alone
      - The crossing reads full while the port side is in reset. The open
