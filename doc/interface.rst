@@ -570,7 +570,9 @@ short packet misses are not written, and the next packet continues after the
 elements that its ``ing_count`` announced. The descriptor completes with
 ``INGRESS_SHORT`` once the counts of its packets cover it, and data counts its
 elements not written. A short packet that still brings every element that its
-descriptor has left completes it with ``OK``. Elements
+descriptor has left completes it with ``OK``. An element that a short packet
+misses counts only as short, even if its address is misaligned or its offset
+line returned an error. Elements
 beyond ``ing_count`` in the last beats are ignored. If a packet brings more
 elements than the descriptor has left, the excess is ignored and the
 descriptor completes when its last element is written.
@@ -580,8 +582,9 @@ written. Its data is consumed, its write credit is returned, and the
 descriptor completes with ``MISALIGNED``.
 
 A scatter descriptor is active until its last element write is issued. A
-packet for a context that has no active scatter descriptor is consumed at
-full rate, written nowhere, counted in ``INGRESS_DROPS`` and reported by an
+packet for a context that has no active scatter descriptor when its first
+beat is accepted, or whose descriptor completes before the packet is reached,
+is consumed at full rate, written nowhere, counted in ``INGRESS_DROPS`` and reported by an
 ``INGRESS_DROP`` completion. A packet for a scatter descriptor that is
 waiting for its fence waits, with ``ing_ready`` low, until the fence is
 met; this depends only on write credits, never on egress. Because the ready
