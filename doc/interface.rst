@@ -139,6 +139,12 @@ first beat gives the length: a descriptor is four beats, a configuration
 packet is one. A command holds ``cmd_valid`` across its beats in any
 pattern; bubbles between beats are allowed.
 
+With its context free and the beats back to back, the command unit accepts a
+strided descriptor every 48 core cycles and an indexed one every 13, because
+``cmd_ready`` stays low for 44 and 9 core cycles after the last beat while the
+descriptor is loaded. A strided descriptor of fewer than 192 elements cannot
+keep four elements a cycle.
+
 Descriptor
 ~~~~~~~~~~
 
@@ -375,7 +381,9 @@ Registers
      - Number of descriptor contexts.
 
 A write to ``MAX_PAYLOAD`` applies to every packet opened after the write's
-completion; a packet that is already open keeps the length in its header.
+completion. A packet opens 4 core cycles before the first element read of the
+gather packet before it, of any context, or later if its context was not yet
+ready, and at least 6 core cycles before its own first element read. A packet that is already open keeps the length in its header.
 Writing a read-only or read-clear register, a value of 0 to
 ``MAX_PAYLOAD`` or ``FENCE_CREDITS``, or a value above their range, is
 rejected.
@@ -454,7 +462,8 @@ Gather
 A gather descriptor's elements are sent in packets. A packet opens with
 ``min(MAX_PAYLOAD * 32, bytes left)`` payload bytes, where ``bytes left``
 is the descriptor's element count times the element size, less what earlier
-packets carried. The length is fixed in the header when the packet opens.
+packets carried. The length is fixed in the header when the packet opens (see
+`Registers`_).
 
 Each packet is one header beat followed by its payload beats. Elements are
 packed densely in descriptor order: element ``j`` of a packet takes bytes
@@ -494,17 +503,20 @@ with an element read error, or with an offset line read error, has
 ``egr_error`` on its last beat.
 
 The iterator moves to another gather context only at a packet boundary, so
-packets never interleave. Active gather contexts take turns packet by packet,
-in context order. A gather descriptor with the fence bit starts only when
+packets never interleave. Active gather contexts take turns in context order.
+The context of each packet is picked 4 core cycles before the first element
+read of the packet two places before it, so a context that becomes active can
+wait for two more packets of the others after the one in progress, or N + 1
+with N other contexts active. A gather descriptor with the fence bit starts only when
 every write lane holds ``FENCE_CREDITS`` credits. While it waits, no ingress
 packet starts, as for a fenced scatter (see `Scatter`_), so the writes already
 issued drain even under steady scatter traffic and the host can return their
 credits. The wait depends only on write credits, never on egress. Once the
 fence is met the gather is active, and writes that start after that point are
-later than the gather in order. With no other gather context active, a fenced
+later than the gather in order. With no other gather context active, a
 strided gather issues its first element read no later than the 64th core
-cycle after the later of its last command beat being accepted and its fence
-being met. A fenced indexed gather requests no offset line before its fence
+cycle after the latest of its last command beat being accepted, its context
+becoming free and its fence being met. A fenced indexed gather requests no offset line before its fence
 is met, because an earlier scatter may be writing the offset array. With no
 other gather context active, it issues its first element read no later than
 2L + 80 core cycles after that same time (L as in `Host index lane`_) if no
@@ -882,7 +894,9 @@ Where requests meet
        it needs reserved, so neither waits inside the stages or holds back
        the other.
    * - Several gather contexts ready at a packet boundary
-     - Round robin in context order, starting after the last context served.
+     - Round robin in context order, starting after the last context picked.
+       Each packet's context is picked when the packet two places before it
+       starts.
    * - Several scatter contexts: ingress packets interleave contexts
      - Packets are processed in arrival order, each for its own context.
    * - Indexed gather and indexed scatter at once
@@ -939,9 +953,11 @@ Resets with traffic in flight
      - ``egr_valid`` is low. The crossing FIFO and header queue are
        emptied.
    * - Note
-     - A gather whose last packet was accepted on egress within about four
-       port cycles before a port reset can still complete with
-       ``PORT_RESET``, because the confirmation had not crossed yet.
+     - A gather can still complete with ``PORT_RESET`` when the last beat of
+       any of its packets is accepted at edge 1, 2 or 3 of a port reset,
+       because the confirmation had not crossed, even if every later packet
+       was sent. At edges 2 and 3 it always does. A beat accepted before
+       edge 1 is always confirmed.
      - Both sides of the crossing hold their pointers at zero while
        either side is in reset, as each side sees it. The minimum reset
        length lets both sides settle before the reset ends.
