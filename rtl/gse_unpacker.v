@@ -212,7 +212,9 @@ module gse_unpacker #(
         end
     endfunction
 
-    wire [12:0] remaining = start ? {(head_elements == 12'd0), head_elements} : packet_left;
+    // Read a count of 0 as 2048
+    wire [12:0] start_elements = {1'b0, head_elements[11] | (head_elements == 12'd0), head_elements[10:0]};
+    wire [12:0] remaining = start ? start_elements : packet_left;
     wire [2:0]  group = start ? 3'd0 : packet_group;
 
     wire        delivering = head_valid & (offer_start ? context_active : (mode == MODE_DELIVER));
