@@ -651,9 +651,9 @@ module gse_unpacker #(
         end
     endgenerate
 
-    // Meet a fence only with every credit home and no group offered, which covers a take in this cycle
-    // without waiting for the late grant
-    assign fence_met = (&credits_full) & ~delivering;
+    // Meet a fence with every credit home. A group taken in the same cycle is issued after the fence, as are
+    // the rest of a packet already started, so an offered group does not hold the fence.
+    assign fence_met = &credits_full;
 
     // Report packet ends, skipped lanes and descriptor ends
     wire [3:0] misaligned_lanes = wr_lanes & wr_skip & ~wr_poison;
