@@ -142,6 +142,7 @@ module gse_unpacker #(
     reg [3:0]   beat_context [0:1];
     reg [11:0]  beat_elements [0:1];
     reg [2:0]   beat_offer [0:1];
+    reg [1:0]   beat_drop;
     wire [2:0]  input_offer = ((ing_count == 12'd0) | (ing_count[11:2] != 10'd0)) ? 3'd4 : ing_count[2:0];
 
     always @(posedge clk) begin
@@ -153,6 +154,22 @@ module gse_unpacker #(
             beat_elements[write_pointer] <= ing_count;
             beat_offer[write_pointer] <= input_offer;
         end
+    end
+
+    // Decide a packet's fate on its first beat
+    // A packet is dropped when its context has no active or fenced scatter descriptor as the first beat is
+    // accepted, or when that descriptor ends before the packet is taken. The flag is sticky in both entries,
+    // so that a descriptor loaded while the packet waits behind the head never takes it.
+    wire [1:0] status_input;
+    wire [1:0] status_entry;
+    wire       input_drop = (status_input == 2'b00);
+    wire       entry_drop = beat_drop[~read_pointer] | (status_entry == 2'b00);
+
+    always @(posedge clk) begin
+        if (ready_q)
+            beat_drop[write_pointer] <= input_drop;
+        if (~ready_q | (write_pointer == read_pointer))
+            beat_drop[~read_pointer] <= entry_drop;
     end
 
     wire         head_valid = (beat_count != 2'd0);
@@ -168,6 +185,7 @@ module gse_unpacker #(
     reg  [3:0]   head_context;
     reg  [11:0]  head_elements;
     reg  [2:0]   head_offer;
+    reg          head_drop;
     wire         stay_from_input = ready_q & (write_pointer == read_pointer);
     wire         pop_from_input = ready_q & (write_pointer != read_pointer);
     wire         stay_first = stay_from_input ? ing_first : head_first;
@@ -175,11 +193,13 @@ module gse_unpacker #(
     wire [3:0]   stay_context = stay_from_input ? ing_context : head_context;
     wire [11:0]  stay_elements = stay_from_input ? ing_count : head_elements;
     wire [2:0]   stay_offer = stay_from_input ? input_offer : head_offer;
+    wire         stay_drop;
     wire         pop_first = pop_from_input ? ing_first : beat_first[~read_pointer];
     wire         pop_last = pop_from_input ? ing_last : beat_last[~read_pointer];
     wire [3:0]   pop_context = pop_from_input ? ing_context : beat_context[~read_pointer];
     wire [11:0]  pop_elements = pop_from_input ? ing_count : beat_elements[~read_pointer];
     wire [2:0]   pop_offer = pop_from_input ? input_offer : beat_offer[~read_pointer];
+    wire         pop_drop = pop_from_input ? input_drop : entry_drop;
 
 
     // Follow the packet at the head
@@ -449,13 +469,13 @@ module gse_unpacker #(
     assign pop = take ? beat_done : pop_idle;
 
     // Form the next head and offer copies for a take and for no take, and let the take pick last
-    wire [20:0] stay_fields = {stay_first, stay_last, stay_context, stay_elements, stay_offer};
-    wire [20:0] pop_fields = {pop_first, pop_last, pop_context, pop_elements, pop_offer};
-    wire [20:0] taken_fields = beat_done ? pop_fields : stay_fields;
-    wire [20:0] idle_fields = pop_idle ? pop_fields : stay_fields;
+    wire [21:0] stay_fields = {stay_drop, stay_first, stay_last, stay_context, stay_elements, stay_offer};
+    wire [21:0] pop_fields = {pop_drop, pop_first, pop_last, pop_context, pop_elements, pop_offer};
+    wire [21:0] taken_fields = beat_done ? pop_fields : stay_fields;
+    wire [21:0] idle_fields = pop_idle ? pop_fields : stay_fields;
 
     always @(posedge clk) begin
-        {head_first, head_last, head_context, head_elements, head_offer} <= take ? taken_fields : idle_fields;
+        {head_drop, head_first, head_last, head_context, head_elements, head_offer} <= take ? taken_fields : idle_fields;
     end
 
     wire        taken_start = beat_done & pop_first;
@@ -486,12 +506,15 @@ module gse_unpacker #(
         end
     endfunction
 
-    wire [1:0] status_input = context_status(ing_context);
+    // A packet marked for dropping looks up as neither active nor fenced
     wire [1:0] status_head = context_status(head_context);
-    wire [1:0] status_entry = context_status(beat_context[~read_pointer]);
     wire [1:0] status_packet = context_status(packet_context);
-    wire [1:0] status_stay = stay_from_input ? status_input : status_head;
-    wire [1:0] status_pop = pop_from_input ? status_input : status_entry;
+    wire [1:0] status_stay = stay_from_input ? status_input : (status_head & {2{~head_drop}});
+    wire [1:0] status_pop = pop_from_input ? status_input : (status_entry & {2{~beat_drop[~read_pointer]}});
+
+    assign status_input = context_status(ing_context);
+    assign status_entry = context_status(beat_context[~read_pointer]);
+    assign stay_drop = stay_from_input ? input_drop : (head_drop | (status_head == 2'b00));
     wire [1:0] status_target = start ? status_head : status_packet;
     wire [1:0] status_taken = taken_start ? status_pop : status_target;
     wire [1:0] status_idle_head = pop_idle ? status_pop : status_stay;
