@@ -459,9 +459,24 @@ module gse_unpacker #(
     // that ends the descriptor, after which the count is not used.
     wire [12:0] remaining_next = remaining - {10'd0, offer_size};
     wire        remaining_ends = (remaining[12:2] == 11'd0) | (remaining == 13'd4) | take_last;
-    wire        beat_done = (group == group_last) | remaining_ends;
-    wire        packet_done = remaining_ends | (head_last & beat_done);
-    wire [11:0] short_count = (head_last & beat_done & ~take_last) ? remaining_next[11:0] : 12'd0;
+    wire        beat_done = ((group == group_last) & ~head_last) | remaining_ends;
+    wire        packet_done = remaining_ends;
+
+    // Skip the elements that a short packet announced but did not bring
+    // The last beat stays at the head once its groups are used up, and the
+    // groups that follow are taken as void groups up to the packet's count.
+    // They step the walker and its offsets as usual and write nothing, so the
+    // next packet continues after the announced elements. Each void group
+    // counts its elements as short.
+    reg         voiding;
+    wire [2:0]  short_count = voiding ? take_number : 3'd0;
+
+    always @(posedge clk) begin
+        if (reset)
+            voiding <= 1'b0;
+        else if (take)
+            voiding <= ~beat_done & (voiding | (head_last & (group == group_last)));
+    end
 
     // A take and a pop without a take never meet, because a take needs an offer
     wire        pop_idle = (dropping & idrop_ready) | discarding;
@@ -572,7 +587,7 @@ module gse_unpacker #(
 
     // Delay the data to meet its addresses
     reg [255:0] delay_data [0:DELAY-1];
-    reg [11:0]  delay_short [0:DELAY-1];
+    reg [2:0]   delay_short [0:DELAY-1];
 
     // Clear the short count of a cycle without a take one stage on, to keep the late take off its bits
     always @(posedge clk) begin
@@ -584,13 +599,14 @@ module gse_unpacker #(
         for (k = 1; k < DELAY; k = k + 1) begin : g_delay
             always @(posedge clk) begin
                 delay_data[k] <= delay_data[k - 1];
-                delay_short[k] <= (k == 1) ? (take_q ? delay_short[0] : 12'd0) : delay_short[k - 1];
+                delay_short[k] <= (k == 1) ? (take_q ? delay_short[0] : 3'd0) : delay_short[k - 1];
             end
         end
     endgenerate
 
     wire [255:0] write_elements = delay_data[DELAY-1];
-    wire [11:0]  write_short = delay_short[DELAY-1];
+    wire [2:0]   write_short = delay_short[DELAY-1];
+    wire         write_void = (write_short != 3'd0);
 
     // Place each element at its byte offset in the word
     wire [7:0] size_mask = (wr_size == 2'd0) ? 8'h01 :
@@ -601,7 +617,7 @@ module gse_unpacker #(
         if (reset)
             host_wr_valid <= 4'd0;
         else
-            host_wr_valid <= {4{wr_valid}} & wr_lanes & ~wr_skip;
+            host_wr_valid <= {4{wr_valid}} & wr_lanes & ~wr_skip & ~{4{write_void}};
     end
 
     // One opcode register serves the four lanes, which carry the same operation. Synthesis merged four
@@ -645,7 +661,7 @@ module gse_unpacker #(
         end else begin
             credit_in <= host_wr_credit;
             take_lanes_q <= take_lanes;
-            skip_return <= {4{wr_valid}} & wr_lanes & wr_skip;
+            skip_return <= {4{wr_valid}} & wr_lanes & (wr_skip | {4{write_void}});
         end
     end
 
@@ -678,20 +694,21 @@ module gse_unpacker #(
     // the rest of a packet already started, so an offered group does not hold the fence.
     assign fence_met = &credits_full;
 
-    // Report packet ends, skipped lanes and descriptor ends
-    wire [3:0] misaligned_lanes = wr_lanes & wr_skip & ~wr_poison;
-    wire [3:0] poisoned_lanes = wr_lanes & wr_poison;
+    // Report short groups, skipped lanes and descriptor ends
+    // A void group counts only as short, whatever its addresses would have given.
+    wire [3:0] misaligned_lanes = wr_lanes & wr_skip & ~wr_poison & ~{4{write_void}};
+    wire [3:0] poisoned_lanes = wr_lanes & wr_poison & ~{4{write_void}};
 
     always @(posedge clk) begin
         if (reset)
             sdone_valid <= 1'b0;
         else
-            sdone_valid <= wr_valid & (wr_desc_last | (write_short != 12'd0) | ((wr_lanes & wr_skip) != 4'd0));
+            sdone_valid <= wr_valid & (wr_desc_last | write_void | ((wr_lanes & wr_skip) != 4'd0));
     end
 
     always @(posedge clk) begin
         sdone_context <= wr_context;
-        sdone_short <= write_short;
+        sdone_short <= {9'd0, write_short};
         sdone_misaligned <= {11'd0, misaligned_lanes[0]} + {11'd0, misaligned_lanes[1]} +
                             {11'd0, misaligned_lanes[2]} + {11'd0, misaligned_lanes[3]};
         sdone_read_errors <= {11'd0, poisoned_lanes[0]} + {11'd0, poisoned_lanes[1]} +

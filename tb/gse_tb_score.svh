@@ -300,6 +300,7 @@
     int nb;
     int delivered;
     int used;
+    int written;
     int lane;
     bit [255:0] data;
     bit [63:0] stores[longint unsigned][$];
@@ -315,20 +316,29 @@
     for (int j = 0; j < d.n; j++)
       d.ev[j] = rand64() & size_mask(d.szb);
     for (int p = 0; p < counts.size(); p++) begin
-      c = counts[p];
+      // A count of 0 announces 2,048 elements
+      c = (counts[p] == 0) ? 2048 : counts[p];
       nb = (c * d.szb + 31) / 32;
       if (p < beats_override.size() && beats_override[p] > 0)
         nb = beats_override[p];
+      // A packet covers the elements that its count announces, and those it does not bring stay unwritten
       delivered = (c < per_beat * nb) ? c : per_beat * nb;
-      if (delivered < c)
-        d.short_count += c - delivered;
-      used = (delivered < d.n - e) ? delivered : d.n - e;
+      used = (c < d.n - e) ? c : d.n - e;
+      written = (delivered < used) ? delivered : used;
+      for (int j = e + written; j < e + used; j++) begin
+        if (d.flag[j] == FLAG_READ_ERROR || d.flag[j] == FLAG_LINE_ERROR)
+          d.err_count--;
+        if (d.flag[j] == FLAG_MISALIGNED)
+          d.mis_count--;
+        d.flag[j] = FLAG_SHORT;
+        d.short_count++;
+      end
       for (int b = 0; b < nb; b++) begin
         data = rand256();
         for (int i = 0; i < per_beat; i++) begin
           int k;
           k = b * per_beat + i;
-          if (k < used)
+          if (k < written)
             data = (data & ~(256'(size_mask(d.szb)) << (8 * d.szb * i))) | (256'(d.ev[e + k]) << (8 * d.szb * i));
         end
         ib = new();
@@ -336,13 +346,13 @@
         ib.first = (b == 0);
         ib.last = (b == nb - 1);
         ib.ctx = (b == 0) ? d.ctx[3:0] : 4'(rand64());
-        ib.count = (b == 0) ? 12'(c) : 12'(rand64());
+        ib.count = (b == 0) ? 12'(counts[p]) : 12'(rand64());
         ib.kind = BEAT_NORMAL;
         ib.gate = (b == 0) ? d : null;
         ib.not_before = 0;
         beats.push_back(ib);
       end
-      for (int k = 0; k < used; k++)
+      for (int k = 0; k < written; k++)
         d.lane[e + k] = k % 4;
       plan_packet_record(d, p, e, used);
       e += used;

@@ -13,6 +13,7 @@
   localparam int FLAG_READ_ERROR = 1;
   localparam int FLAG_MISALIGNED = 2;
   localparam int FLAG_LINE_ERROR = 3;
+  localparam int FLAG_SHORT = 4;
 
   localparam int REG_MAX_PAYLOAD = 8'h00;
   localparam int REG_FENCE_CREDITS = 8'h01;
