@@ -687,7 +687,9 @@ module gse #(
     wire [11:0]  tail_misaligned;
     wire         tail_dropped;
 
-    gse_packer u_packer (
+    gse_packer #(
+        .NUM_CONTEXTS (NUM_CONTEXTS)
+    ) u_packer (
         .clk              (core_clk),
         .reset            (core_reset_copy[2]),
         .ret_valid        (ret_valid),

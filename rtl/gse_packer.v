@@ -1,7 +1,9 @@
 // Gather packet packer
 `default_nettype none
 
-module gse_packer (
+module gse_packer #(
+    parameter NUM_CONTEXTS = 4
+) (
     input  wire         clk,
     input  wire         reset,
 
@@ -46,54 +48,66 @@ module gse_packer (
     output wire         tail_dropped
 );
 
+    localparam CONTEXT_BITS = (NUM_CONTEXTS > 8) ? 4 : (NUM_CONTEXTS > 4) ? 3 : 2;
+
     genvar j;
 
-    // Header queue, eight entries
-    reg [119:0] header_entry [0:7];
-    reg [2:0]   header_write;
-    reg [2:0]   header_read;
-    reg [3:0]   header_count;
-    wire        header_push = hdr_valid & ~header_count[3];
+    // Header queue, 80 packet entries
+    // An entry holds a packet's own fields only. Route and id stay the same
+    // for every packet of a context until its descriptor completes, which is
+    // after its last header has left, so one copy per context is kept.
+    reg [39:0]  header_entry [0:79];
+    reg [79:0]  header_route [0:NUM_CONTEXTS-1];
+    reg [6:0]   header_write;
+    reg [6:0]   header_read;
+    reg [6:0]   header_count;
+    reg         header_room;
+    wire        header_push = hdr_valid & header_room;
     wire        header_pop;
-    wire [3:0]  header_count_next = header_count + {3'd0, header_push} - {3'd0, header_pop};
+    wire [6:0]  header_count_next = header_count + {6'd0, header_push} - {6'd0, header_pop};
 
     // Drive hdr_ready from a flop of its own
     // Its only load is the iterator, so placement can put it next to the
     // iterator's pick logic instead of in the packer.
-    reg         header_room;
-
     assign hdr_ready = header_room;
 
     always @(posedge clk) begin
         if (reset)
             header_room <= 1'b1;
         else
-            header_room <= ~header_count_next[3];
+            header_room <= (header_count_next != 7'd80);
     end
 
     always @(posedge clk) begin
         if (header_push)
-            header_entry[header_write] <= {hdr_number, hdr_bytes, hdr_desc_last, hdr_beats, hdr_context, hdr_id, hdr_route};
+            header_entry[header_write] <= {hdr_number, hdr_bytes, hdr_desc_last, hdr_beats, hdr_context};
+    end
+
+    // Keep the route and id of each context
+    always @(posedge clk) begin
+        if (header_push)
+            header_route[hdr_context[CONTEXT_BITS-1:0]] <= {hdr_id, hdr_route};
     end
 
     always @(posedge clk) begin
         if (reset) begin
-            header_write <= 3'd0;
-            header_read <= 3'd0;
-            header_count <= 4'd0;
+            header_write <= 7'd0;
+            header_read <= 7'd0;
+            header_count <= 7'd0;
         end else begin
             if (header_push)
-                header_write <= header_write + 3'd1;
+                header_write <= (header_write == 7'd79) ? 7'd0 : header_write + 7'd1;
             if (header_pop)
-                header_read <= header_read + 3'd1;
+                header_read <= (header_read == 7'd79) ? 7'd0 : header_read + 7'd1;
             header_count <= header_count_next;
         end
     end
 
     // Expand the head entry into the header beat layout
-    wire [119:0] header_next = header_entry[header_read];
+    wire [39:0]  header_next = header_entry[header_read];
+    wire [79:0]  header_fixed = header_route[header_next[CONTEXT_BITS-1:0]];
 
-    assign head_data = {header_next[119:104], 4'd0, header_next[103:84], 4'd0, header_next[83:0]};
+    assign head_data = {header_next[39:24], 4'd0, header_next[23:4], 4'd0, header_next[3:0], header_fixed};
 
     // Output beat register and stall
     reg          out_valid;
@@ -116,7 +130,7 @@ module gse_packer (
     reg         s0_desc_last;
 
     // Open a packet only when its header can go to the crossing
-    wire header_ok = (header_count != 4'd0) & head_ready;
+    wire header_ok = (header_count != 7'd0) & head_ready;
     wire s0_move = s0_valid & advance & (~s0_first | header_ok);
 
     assign ret_ready = ~s0_valid | s0_move;
