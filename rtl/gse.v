@@ -628,6 +628,9 @@ module gse #(
     wire         ret_packet_first;
     wire         ret_packet_last;
     wire         ret_desc_last;
+    wire [39:0]  ret_header;
+    wire [39:0]  header_head;
+    wire         header_issue;
 
     gse_tracker u_tracker (
         .clk               (core_clk),
@@ -648,6 +651,8 @@ module gse #(
         .iss_packet_first  (iss_packet_first),
         .iss_packet_last   (iss_packet_last),
         .iss_desc_last     (iss_desc_last),
+        .header_head       (header_head),
+        .header_issue      (header_issue),
         .host_rd_req_valid (host_rd_req_valid),
         .host_rd_req_addr  (host_rd_req_addr),
         .host_rd_req_size  (host_rd_req_size),
@@ -668,6 +673,7 @@ module gse #(
         .ret_packet_first  (ret_packet_first),
         .ret_packet_last   (ret_packet_last),
         .ret_desc_last     (ret_desc_last),
+        .ret_header        (ret_header),
         .stray_rd          (stray_rd)
     );
 
@@ -703,6 +709,7 @@ module gse #(
         .ret_packet_first (ret_packet_first),
         .ret_packet_last  (ret_packet_last),
         .ret_desc_last    (ret_desc_last),
+        .ret_header       (ret_header),
         .hdr_valid        (hdr_valid),
         .hdr_ready        (hdr_ready),
         .hdr_route        (hdr_route),
@@ -712,6 +719,8 @@ module gse #(
         .hdr_bytes        (hdr_bytes),
         .hdr_desc_last    (hdr_desc_last),
         .hdr_number       (hdr_number),
+        .header_head      (header_head),
+        .header_issue     (header_issue),
         .port_in_reset    (port_in_reset),
         .pay_valid        (pay_valid),
         .pay_ready        (pay_ready),

@@ -18,6 +18,7 @@ module gse_packer #(
     input  wire         ret_packet_first,
     input  wire         ret_packet_last,
     input  wire         ret_desc_last,
+    input  wire [39:0]  ret_header,
 
     input  wire         hdr_valid,
     output wire         hdr_ready,
@@ -28,6 +29,9 @@ module gse_packer #(
     input  wire [11:0]  hdr_bytes,
     input  wire         hdr_desc_last,
     input  wire [15:0]  hdr_number,
+
+    output wire [39:0]  header_head,
+    input  wire         header_issue,
 
     input  wire         port_in_reset,
 
@@ -52,30 +56,29 @@ module gse_packer #(
 
     genvar j;
 
-    // Header queue, 80 packet entries
-    // An entry holds a packet's own fields only. Route and id stay the same
-    // for every packet of a context until its descriptor completes, which is
-    // after its last header has left, so one copy per context is kept.
-    reg [39:0]  header_entry [0:79];
-    reg [79:0]  header_route [0:NUM_CONTEXTS-1];
-    reg [6:0]   header_write;
-    reg [6:0]   header_read;
-    reg [6:0]   header_count;
-    reg         header_room;
-    wire        header_push = hdr_valid & header_room;
-    wire        header_pop;
-    wire [6:0]  header_count_next = header_count + {6'd0, header_push} - {6'd0, header_pop};
+    // Header queue, eight entries of a packet's own fields
+    // An entry leaves when the packet's first group is issued, and the fields
+    // then ride in that group's tracker row, so the queue covers only the few
+    // cycles from opening to issue and not the read round trip.
+    reg [39:0]  header_entry [0:7];
+    reg [2:0]   header_write;
+    reg [2:0]   header_read;
+    reg [3:0]   header_count;
+    wire        header_push = hdr_valid & ~header_count[3];
+    wire [3:0]  header_count_next = header_count + {3'd0, header_push} - {3'd0, header_issue};
 
     // Drive hdr_ready from a flop of its own
     // Its only load is the iterator, so placement can put it next to the
     // iterator's pick logic instead of in the packer.
+    reg         header_room;
+
     assign hdr_ready = header_room;
 
     always @(posedge clk) begin
         if (reset)
             header_room <= 1'b1;
         else
-            header_room <= (header_count_next != 7'd80);
+            header_room <= ~header_count_next[3];
     end
 
     always @(posedge clk) begin
@@ -83,31 +86,31 @@ module gse_packer #(
             header_entry[header_write] <= {hdr_number, hdr_bytes, hdr_desc_last, hdr_beats, hdr_context};
     end
 
-    // Keep the route and id of each context
-    always @(posedge clk) begin
-        if (header_push)
-            header_route[hdr_context[CONTEXT_BITS-1:0]] <= {hdr_id, hdr_route};
-    end
-
     always @(posedge clk) begin
         if (reset) begin
-            header_write <= 7'd0;
-            header_read <= 7'd0;
-            header_count <= 7'd0;
+            header_write <= 3'd0;
+            header_read <= 3'd0;
+            header_count <= 4'd0;
         end else begin
             if (header_push)
-                header_write <= (header_write == 7'd79) ? 7'd0 : header_write + 7'd1;
-            if (header_pop)
-                header_read <= (header_read == 7'd79) ? 7'd0 : header_read + 7'd1;
+                header_write <= header_write + 3'd1;
+            if (header_issue)
+                header_read <= header_read + 3'd1;
             header_count <= header_count_next;
         end
     end
 
-    // Expand the head entry into the header beat layout
-    wire [39:0]  header_next = header_entry[header_read];
-    wire [79:0]  header_fixed = header_route[header_next[CONTEXT_BITS-1:0]];
+    assign header_head = header_entry[header_read];
 
-    assign head_data = {header_next[39:24], 4'd0, header_next[23:4], 4'd0, header_next[3:0], header_fixed};
+    // Keep the route and id of each context
+    // They stay the same for every packet of a context until its descriptor
+    // completes, which is after its last header has gone to the crossing.
+    reg [79:0]  header_route [0:NUM_CONTEXTS-1];
+
+    always @(posedge clk) begin
+        if (header_push)
+            header_route[hdr_context[CONTEXT_BITS-1:0]] <= {hdr_id, hdr_route};
+    end
 
     // Output beat register and stall
     reg          out_valid;
@@ -128,14 +131,19 @@ module gse_packer #(
     reg         s0_first;
     reg         s0_last;
     reg         s0_desc_last;
+    reg [39:0]  s0_header;
 
     // Open a packet only when its header can go to the crossing
-    wire header_ok = (header_count != 7'd0) & head_ready;
+    wire header_ok = head_ready;
     wire s0_move = s0_valid & advance & (~s0_first | header_ok);
 
     assign ret_ready = ~s0_valid | s0_move;
-    assign header_pop = s0_move & s0_first;
-    assign head_valid = header_pop;
+    assign head_valid = s0_move & s0_first;
+
+    // Expand the packet's header into the header beat layout
+    wire [79:0] header_fixed = header_route[s0_header[CONTEXT_BITS-1:0]];
+
+    assign head_data = {s0_header[39:24], 4'd0, s0_header[23:4], 4'd0, s0_header[3:0], header_fixed};
 
     // Count the group bytes from its lanes and size
     wire [2:0] ret_count = ret_lanes[3] ? 3'd4 : ret_lanes[2] ? 3'd3 : ret_lanes[1] ? 3'd2 : {2'd0, ret_lanes[0]};
@@ -158,6 +166,7 @@ module gse_packer #(
             s0_first <= ret_packet_first;
             s0_last <= ret_packet_last;
             s0_desc_last <= ret_desc_last;
+            s0_header <= ret_header;
         end
     end
 

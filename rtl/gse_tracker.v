@@ -23,6 +23,9 @@ module gse_tracker (
     input  wire         iss_packet_last,
     input  wire         iss_desc_last,
 
+    input  wire [39:0]  header_head,
+    output wire         header_issue,
+
     output reg  [3:0]   host_rd_req_valid,
     output reg  [255:0] host_rd_req_addr,
     output reg  [7:0]   host_rd_req_size,
@@ -44,6 +47,7 @@ module gse_tracker (
     output wire         ret_packet_first,
     output wire         ret_packet_last,
     output wire         ret_desc_last,
+    output wire [39:0]  ret_header,
 
     output reg  [2:0]   stray_rd
 );
@@ -141,6 +145,7 @@ module gse_tracker (
     reg [1:0]  issue1_size;
     reg [3:0]  issue1_context;
     reg [2:0]  issue1_flags;
+    reg [39:0] issue1_header;
     reg        issue2_valid;
     reg [6:0]  issue2_slot;
     reg [3:0]  issue2_done;
@@ -164,6 +169,7 @@ module gse_tracker (
         issue1_size <= iss_size;
         issue1_context <= iss_context;
         issue1_flags <= {iss_desc_last, iss_packet_last, iss_packet_first};
+        issue1_header <= header_head;
         issue2_slot <= issue1_slot;
         issue2_done <= ~issue1_lanes | issue1_skip;
         issue2_flag <= issue1_lanes & (~issue1_skip | issue1_poison);
@@ -232,10 +238,16 @@ module gse_tracker (
         end
     endgenerate
 
-    // Write the group metadata row
-    wire [63:0] meta_write = {47'd0, issue1_flags, issue1_context, issue1_size,
+    // Write the group metadata row, with the packet header in a packet's first group
+    // The packer's header queue is read in the issue cycle and popped from
+    // issue1, so a first group finds its own header at the head, because first
+    // groups are at least two cycles apart.
+    wire [63:0] meta_write = {7'd0, issue1_header, issue1_flags, issue1_context, issue1_size,
                               issue1_skip & ~issue1_poison, issue1_lanes};
-    // Bits 63:17 of the row are spare
+
+    assign header_issue = issue1_valid & issue1_flags[0];
+
+    // Bits 63:57 of the row are spare
     /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0] meta_read;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -421,7 +433,7 @@ module gse_tracker (
 
     // Hold retired groups in a three-entry output queue
     reg [255:0] queue_data [0:2];
-    reg [20:0]  queue_info [0:2];
+    reg [60:0]  queue_info [0:2];
     reg [1:0]   queue_write;
     reg [1:0]   queue_read;
     wire        queue_pop = ret_valid & ret_ready;
@@ -429,7 +441,7 @@ module gse_tracker (
     always @(posedge clk) begin
         if (read_pending) begin
             queue_data[queue_write] <= read_data;
-            queue_info[queue_write] <= {meta_read[16:8], read_error & meta_lanes, meta_misaligned, meta_lanes};
+            queue_info[queue_write] <= {meta_read[56:8], read_error & meta_lanes, meta_misaligned, meta_lanes};
         end
     end
 
@@ -448,7 +460,7 @@ module gse_tracker (
     end
 
     // Present the oldest retired group
-    wire [20:0] ret_info = queue_info[queue_read];
+    wire [60:0] ret_info = queue_info[queue_read];
 
     assign ret_valid = (queue_count != 2'd0);
     assign ret_data = queue_data[queue_read];
@@ -460,6 +472,7 @@ module gse_tracker (
     assign ret_packet_first = ret_info[18];
     assign ret_packet_last = ret_info[19];
     assign ret_desc_last = ret_info[20];
+    assign ret_header = ret_info[60:21];
 
 endmodule
 
