@@ -48,6 +48,7 @@ module gse_egress (
     reg [255:0] hold_data [0:1];
     reg [1:0]   hold_last;
     reg [1:0]   hold_error;
+    reg [1:0]   hold_header;
     reg [1:0]   hold_report;
     reg         output_report;
 
@@ -59,13 +60,24 @@ module gse_egress (
     wire hold_empty = (hold_count == 2'd0);
     wire room = ({2'd0, egr_valid} + {1'b0, hold_count} + {2'd0, fetch_valid}) <= 3'd2;
 
+    // Find a header that has not reached the output register
+    // At most one header is behind the output, since every packet has a payload beat.
+    wire fetch_is_header = fetch_valid & (fetch_kind == KIND_HEADER);
+    wire head_is_header = ~hold_empty & hold_header[hold_read];
+    wire header_behind = fetch_is_header | head_is_header | (hold_count[1] & hold_header[~hold_read]);
+
+    // Drop a packet that has not started when the core side goes into reset
+    // Its header and every beat behind it leave the held beats and the fetch stage
+    // in that cycle, so that none of them reaches egr_valid, even after the reset.
+    wire discard = core_in_reset & header_behind;
+
     // Packet sequence
     reg       busy;
     reg       filling;
     reg [6:0] remaining;
     wire      final_beat = (remaining == 7'd1);
     wire      fill_mode = busy & (core_in_reset | filling);
-    wire      send_fill = room & fill_mode;
+    wire      send_fill = room & fill_mode & ~header_behind;
     wire      send_header = room & ~core_in_reset & ~busy & header_available;
     wire      send_payload = room & ~fill_mode & busy & beat_available & (~final_beat | tail_available);
 
@@ -77,6 +89,8 @@ module gse_egress (
         if (reset) begin
             busy <= 1'b0;
             remaining <= 7'd0;
+        end else if (discard) begin
+            busy <= 1'b0;
         end else if (send_header) begin
             busy <= 1'b1;
             remaining <= header_data[94:88];
@@ -91,7 +105,7 @@ module gse_egress (
         if (reset)
             filling <= 1'b0;
         else
-            filling <= fill_mode & ~(send_fill & final_beat);
+            filling <= fill_mode & ~header_behind & ~(send_fill & final_beat);
     end
 
     always @(posedge clk) begin
@@ -123,7 +137,9 @@ module gse_egress (
                               (fetch_kind == KIND_HEADER) ? {128'd0, fetch_header} : 256'd0;
 
     // Move beats between the fetch stage, the held beats and the output register
-    wire hold_pop = output_free & ~hold_empty;
+    wire head_dropped = core_in_reset & head_is_header;
+    wire head_kept = ~hold_empty & ~hold_header[hold_read];
+    wire hold_pop = output_free & ~hold_empty & ~head_dropped;
     wire hold_push = fetch_valid & ~(output_free & hold_empty);
 
     always @(posedge clk) begin
@@ -131,6 +147,11 @@ module gse_egress (
             hold_read <= 1'b0;
             hold_write <= 1'b0;
             hold_count <= 2'd0;
+        end else if (discard) begin
+            // Keep only the oldest held beat, if it belongs to the packet on egress
+            hold_read <= hold_read ^ hold_pop;
+            hold_write <= hold_read ^ head_kept;
+            hold_count <= {1'b0, head_kept} - {1'b0, hold_pop};
         end else begin
             hold_read <= hold_read ^ hold_pop;
             hold_write <= hold_write ^ hold_push;
@@ -149,12 +170,21 @@ module gse_egress (
         end
     end
 
+    always @(posedge clk) begin
+        if (reset)
+            hold_header <= 2'b00;
+        else if (fetch_valid)
+            hold_header[hold_write] <= (fetch_kind == KIND_HEADER);
+    end
+
     // Output register, refilled from the oldest held beat first
+    wire load_valid = hold_empty ? (fetch_valid & ~discard) : ~head_dropped;
+
     always @(posedge clk) begin
         if (reset)
             egr_valid <= 1'b0;
         else if (output_free)
-            egr_valid <= ~hold_empty | fetch_valid;
+            egr_valid <= load_valid;
     end
 
     always @(posedge clk) begin
@@ -181,7 +211,7 @@ module gse_egress (
                 if (reset)
                     slice_empty[s] <= 1'b1;
                 else if (slice_load[s])
-                    slice_empty[s] <= hold_empty & ~fetch_valid;
+                    slice_empty[s] <= ~load_valid;
             end
 
             always @(posedge clk) begin
