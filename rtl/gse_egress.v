@@ -138,24 +138,26 @@ module gse_egress (
 
     // Move beats between the fetch stage, the held beats and the output register
     wire head_dropped = core_in_reset & head_is_header;
-    wire head_kept = ~hold_empty & ~hold_header[hold_read];
     wire hold_pop = output_free & ~hold_empty & ~head_dropped;
-    wire hold_push = fetch_valid & ~(output_free & hold_empty);
+
+    // Keep only the oldest held beat on a drop, if it belongs to the packet on egress
+    wire head_kept = ~hold_empty & ~hold_header[hold_read];
+
+    // Work out both outcomes of egr_ready, which arrives late, and select at the end
+    wire [1:0] count_held = discard ? {1'b0, head_kept} : hold_count + {1'b0, fetch_valid};
+    wire [1:0] count_free = (discard | hold_empty) ? 2'd0 : hold_count + {1'b0, fetch_valid} - 2'd1;
+    wire       write_held = discard ? hold_read ^ head_kept : hold_write ^ fetch_valid;
+    wire       write_free = discard ? hold_read ^ head_kept : hold_write ^ (fetch_valid & ~hold_empty);
 
     always @(posedge clk) begin
         if (reset) begin
             hold_read <= 1'b0;
             hold_write <= 1'b0;
             hold_count <= 2'd0;
-        end else if (discard) begin
-            // Keep only the oldest held beat, if it belongs to the packet on egress
-            hold_read <= hold_read ^ hold_pop;
-            hold_write <= hold_read ^ head_kept;
-            hold_count <= {1'b0, head_kept} - {1'b0, hold_pop};
         end else begin
             hold_read <= hold_read ^ hold_pop;
-            hold_write <= hold_write ^ hold_push;
-            hold_count <= hold_count + {1'b0, hold_push} - {1'b0, hold_pop};
+            hold_write <= output_free ? write_free : write_held;
+            hold_count <= output_free ? count_free : count_held;
         end
     end
 
