@@ -316,14 +316,17 @@ flags for the next group and for the next two groups. Its count of lines in
 the window equals that unit's in every cycle. A line counts in the cycle of
 its read grant, because the line reaches the window a cycle before the group
 that the flag allows. The offsets loop, from a take through the line that
-replaces the one it used to the next take, is then four cycles, which keeps
-two elements a cycle in the two lines of a split ring and four in the joined
-ring. The grant crosses the die alone, and every test is formed with and
-without it, so that the grant only selects. No indexed group is taken in the
-two cycles after a walker fetch or after an owner decision of the index fetch
-unit (see *Index ring*), because the ring can flush in the first of them. The
-scatter write leaves one cycle later than before, so a write credit is held
-one cycle longer.
+replaces the one it used to the next take, is then four cycles. A group of
+four offsets that starts inside a line reads two lines, so each direction of a
+split ring holds three lines in the window, and the owner of a joined ring
+four. The third line is read from the macro while a group reads the other two.
+That keeps two elements a cycle for each direction of a split ring and four in
+the joined ring, wherever the offset array starts in a line. The grant crosses
+the die alone, and every test is formed with and without it, so that the grant
+only selects. No indexed group is taken in the two cycles after a walker fetch
+or after an owner decision of the index fetch unit (see *Index ring*), because
+the ring can flush in the first of them. The scatter write leaves one cycle
+later than before, so a write credit is held one cycle longer.
 
 Packer byte offset
 ~~~~~~~~~~~~~~~~~~
@@ -373,12 +376,13 @@ the host lane in cycle 6, five cycles after the read, and six after the grant.
 
 The macro read data (about 260 ps derated, an estimate from the typical-only
 view) goes into the window register through at most one mux level. The offset
-select of cycle 1 rotates the window by selects that are registered in the
-grant cycle, from the entry counters and the direction of the group granted,
-so that neither the iterator's walker mode nor the entry counters reach the
-window in the read cycle. A misaligned element keeps its place in the group
-and sends no read. The tracker returns its reserved credit and marks the lane
-done with zero data.
+select of cycle 1 picks the line that the group starts in and the line after
+it by one-hot selects, and rotates the two to the group's first word. The
+selects are registered in the grant cycle, from the entry and line counters
+and the direction of the group granted, so that neither the iterator's walker
+mode nor the entry counters reach the window in the read cycle. A misaligned
+element keeps its place in the group and sends no read. The tracker returns
+its reserved credit and marks the lane done with zero data.
 
 Index ring
 ~~~~~~~~~~

@@ -53,17 +53,31 @@ module gse_idx_addr (
   // Count the elements of the group
   wire [2:0] group_count = {2'd0, ixg_lanes[0]} + {2'd0, ixg_lanes[1]} + {2'd0, ixg_lanes[2]} + {2'd0, ixg_lanes[3]};
 
-  // Window of four lines, two for each direction while the ring is split
+  // Window of six lines, three for each direction while the ring is split
   // A joined ring keeps line n in slot n mod 4. A split ring keeps line n of
-  // direction d in slot 2d + n mod 2.
-  wire [1023:0] window_data;
-  wire [3:0]    window_error;
+  // the gather in slot 0, 1 or 4 and line n of the scatter in slot 2, 3 or 5,
+  // by n mod 3. A group of four offsets that starts inside a line reads two
+  // lines, so the third line is loaded while the group reads.
+  wire [1535:0] window_data;
+  wire [5:0]    window_error;
   wire [1:0]    load_pending;
-  wire [3:0]    load_slot;
-  wire [5:0]    position_bus;
+  wire [5:0]    load_slot;
+  wire [11:0]   first_bus;
+  wire [11:0]   second_bus;
+  wire [3:0]    word_bus;
   wire [1:0]    half_bus;
-  wire [1:0]    upper_low_bus;
-  wire [1:0]    lower_high_bus;
+
+  // Decode the slot of a direction's window line
+  function [5:0] slot_select(input direction, input split, input [1:0] index);
+    if (!split)
+      slot_select = {2'b00, 4'b0001 << index};
+    else if (index == 2'd2)
+      slot_select = direction ? 6'b100000 : 6'b010000;
+    else if (direction)
+      slot_select = {2'b00, index[0], ~index[0], 2'b00};
+    else
+      slot_select = {4'b0000, index[0], ~index[0]};
+  endfunction
 
   // Track each direction's position in the window
   generate
@@ -73,8 +87,9 @@ module gse_idx_addr (
       reg [4:0] entry;
       reg [2:0] lines;
       reg [1:0] next_line;
+      reg [1:0] line_index;
       reg       load_q;
-      reg [1:0] load_slot_q;
+      reg [2:0] load_slot_q;
 
       wire       group_here = ixg_valid & (ixg_direction == DIRECTION);
       wire [2:0] taken = group_here ? group_count : 3'd0;
@@ -84,41 +99,50 @@ module gse_idx_addr (
       wire [2:0] lines_after = lines + {2'd0, ring_grant[d]} - {2'd0, line_done};
       wire [2:0] lines_next = ring_running[d] ? lines_after : 3'd0;
 
-      assign ring_room_next[d] = lines_next < (ring_split_next ? 3'd2 : 3'd4);
+      assign ring_room_next[d] = lines_next < (ring_split_next ? 3'd3 : 3'd4);
       assign load_pending[d] = load_q;
-      assign load_slot[2*d +: 2] = load_slot_q;
+      assign load_slot[3*d +: 3] = load_slot_q;
+
+      // Count window lines modulo the lines held
+      wire [1:0] index_last = ring_split ? 2'd2 : 2'd3;
+      wire [1:0] line_after = (line_index == index_last) ? 2'd0 : line_index + 2'd1;
+      wire [1:0] load_after = (next_line == index_last) ? 2'd0 : next_line + 2'd1;
 
       // Work out the window selects of this direction's next group
       wire [4:0] entry_next = ring_running[d] ? entry + {2'd0, taken} : {2'd0, ring_start_entry[3*d +: 3]};
-      wire [3:0] position_next = wide ? entry_next[3:0] : entry_next[4:1];
+      wire [1:0] index_next = ~ring_running[d] ? 2'd0 : (line_done ? line_after : line_index);
+      wire [1:0] index_second = (index_next == index_last) ? 2'd0 : index_next + 2'd1;
 
-      assign position_bus[3*d +: 3] = position_next[2:0];
+      assign first_bus[6*d +: 6] = slot_select(DIRECTION, ring_split, index_next);
+      assign second_bus[6*d +: 6] = slot_select(DIRECTION, ring_split, index_second);
+      assign word_bus[2*d +: 2] = wide ? entry_next[1:0] : entry_next[2:1];
       assign half_bus[d] = entry_next[0];
-      assign upper_low_bus[d] = ring_split ? DIRECTION : position_next[3];
-      assign lower_high_bus[d] = ring_split ? ~DIRECTION : position_next[3];
 
       always @(posedge clk) begin
         if (reset) begin
           entry <= 5'd0;
           lines <= 3'd0;
           next_line <= 2'd0;
+          line_index <= 2'd0;
           load_q <= 1'b0;
         end else begin
-          if (ring_running[d]) begin
-            entry <= entry + {2'd0, taken};
-            lines <= lines_after;
-            next_line <= next_line + {1'b0, ring_grant[d]};
-          end else begin
-            entry <= {2'd0, ring_start_entry[3*d +: 3]};
-            lines <= 3'd0;
+          entry <= entry_next;
+          lines <= lines_next;
+          line_index <= index_next;
+          if (~ring_running[d]) begin
             next_line <= 2'd0;
+          end else if (ring_grant[d]) begin
+            next_line <= load_after;
           end
           load_q <= ring_grant[d];
         end
       end
 
+      // Place the granted line by the ring mode of its grant
+      wire [2:0] split_slot = (next_line == 2'd2) ? (DIRECTION ? 3'd5 : 3'd4) : {1'b0, DIRECTION, next_line[0]};
+
       always @(posedge clk) begin
-        load_slot_q <= ring_split ? {DIRECTION, next_line[0]} : next_line;
+        load_slot_q <= ring_split ? split_slot : {1'b0, next_line};
       end
 
       // Flag the gather's offsets for its next group
@@ -171,15 +195,16 @@ module gse_idx_addr (
   end
 
   // Load granted lines into the window
-  // Slot 0 always takes the even macro and slot 3 the odd one. Slots 1 and 2
-  // swap macros between the joined and the split ring.
+  // Slots 0 and 4 always take the even macro, and slots 3 and 5 the odd one.
+  // Slots 1 and 2 swap macros between the joined and the split ring. Slots 4
+  // and 5 serve the split ring only.
   generate
-    for (s = 0; s < 4; s = s + 1) begin : g_slot
-      localparam [1:0] SLOT = s;
+    for (s = 0; s < 6; s = s + 1) begin : g_slot
+      localparam [2:0] SLOT = s;
 
-      wire take_gather = load_pending[0] & (load_slot[1:0] == SLOT);
-      wire take_scatter = load_pending[1] & (load_slot[3:2] == SLOT);
-      wire from_odd = (s == 3) | ((s == 1) & ~window_split) | ((s == 2) & window_split);
+      wire take_gather = load_pending[0] & (load_slot[2:0] == SLOT);
+      wire take_scatter = load_pending[1] & (load_slot[5:3] == SLOT);
+      wire from_odd = (s == 3) | (s == 5) | ((s == 1) & ~window_split) | ((s == 2) & window_split);
       wire slot_clock;
       reg [255:0] slot_line;
       reg         slot_failed;
@@ -208,18 +233,18 @@ module gse_idx_addr (
   // mode nor this unit's entry counters reach the window in the read cycle. A
   // walker that fetches in this cycle has no group in the next, so its mode is
   // current.
-  reg  [2:0]  word_position;
+  reg  [5:0]  first_selected;
+  reg  [5:0]  second_selected;
+  reg  [1:0]  word_position;
   reg         half_selected;
-  reg         upper_low;
-  reg         lower_high;
   reg         wide_selected;
   reg         signed_selected;
 
   always @(posedge clk) begin
-    word_position <= ixg_next_direction ? position_bus[5:3] : position_bus[2:0];
+    first_selected <= ixg_next_direction ? first_bus[11:6] : first_bus[5:0];
+    second_selected <= ixg_next_direction ? second_bus[11:6] : second_bus[5:0];
+    word_position <= ixg_next_direction ? word_bus[3:2] : word_bus[1:0];
     half_selected <= half_bus[ixg_next_direction];
-    upper_low <= upper_low_bus[ixg_next_direction];
-    lower_high <= lower_high_bus[ixg_next_direction];
     wide_selected <= served_wide[ixg_next_direction];
     signed_selected <= served_signed[ixg_next_direction];
   end
@@ -229,32 +254,29 @@ module gse_idx_addr (
   wire [1:0]  size_selected = ixg_direction ? served_size[3:2] : served_size[1:0];
   wire [63:0] base_selected = ixg_direction ? served_base[127:64] : served_base[63:0];
 
-  // Rotate the window to the group's first word
-  // Each word carries its line's error bit above bit 63. The first step
-  // picks the direction's half of a split window, or the rotation by eight
-  // words of a joined one.
-  wire [64:0] window_word [0:15];
-  wire [64:0] rotate_eight [0:10];
-  wire [64:0] rotate_four [0:6];
+  // Rotate the group's two lines to its first word
+  // Each word carries its line's error bit above bit 63. The one-hot selects
+  // pick the line that the group starts in and the line after it, and only
+  // the first three words of the second line can be reached.
+  wire [64:0] line_word [0:6];
   wire [64:0] rotate_two [0:4];
   wire [64:0] group_word [0:3];
 
   generate
-    for (k = 0; k < 16; k = k + 1) begin : g_window_word
-      assign window_word[k] = {window_error[k / 4], window_data[64*k +: 64]};
-    end
-    for (k = 0; k < 11; k = k + 1) begin : g_rotate_eight
-      if (k < 8) begin : g_low
-        assign rotate_eight[k] = upper_low ? window_word[k + 8] : window_word[k];
-      end else begin : g_high
-        assign rotate_eight[k] = lower_high ? window_word[k - 8] : window_word[k];
+    for (k = 0; k < 7; k = k + 1) begin : g_line_word
+      wire [5:0] chosen = (k < 4) ? first_selected : second_selected;
+      wire [64:0] slot_word [0:5];
+      wire [64:0] picked [0:5];
+
+      for (s = 0; s < 6; s = s + 1) begin : g_pick
+        assign slot_word[s] = {window_error[s], window_data[256*s + 64*(k % 4) +: 64]};
+        assign picked[s] = slot_word[s] & {65{chosen[s]}};
       end
-    end
-    for (k = 0; k < 7; k = k + 1) begin : g_rotate_four
-      assign rotate_four[k] = word_position[2] ? rotate_eight[k + 4] : rotate_eight[k];
+
+      assign line_word[k] = picked[0] | picked[1] | picked[2] | picked[3] | picked[4] | picked[5];
     end
     for (k = 0; k < 5; k = k + 1) begin : g_rotate_two
-      assign rotate_two[k] = word_position[1] ? rotate_four[k + 2] : rotate_four[k];
+      assign rotate_two[k] = word_position[1] ? line_word[k + 2] : line_word[k];
     end
     for (k = 0; k < 4; k = k + 1) begin : g_rotate_one
       assign group_word[k] = word_position[0] ? rotate_two[k + 1] : rotate_two[k];
