@@ -2077,7 +2077,7 @@
     for (int j = 0; j < d.count0; j++)
       offsets.push_back(longint'(j));
     sb.write_offsets(d.index, 1'b1, offsets);
-    counts = '{64, 64, 64, 64, 64, 64, 16};
+    counts = '{256, 144};
     push_scatter(d, counts, beats_override);
     repeat (59) @(posedge core_clk);
     g = sb.make_desc(1'b0, 1'b1, 3, 2);
