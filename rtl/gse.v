@@ -628,6 +628,9 @@ module gse #(
     wire         ret_packet_first;
     wire         ret_packet_last;
     wire         ret_desc_last;
+    wire [39:0]  ret_header;
+    wire [39:0]  header_head;
+    wire         header_issue;
 
     gse_tracker u_tracker (
         .clk               (core_clk),
@@ -648,6 +651,8 @@ module gse #(
         .iss_packet_first  (iss_packet_first),
         .iss_packet_last   (iss_packet_last),
         .iss_desc_last     (iss_desc_last),
+        .header_head       (header_head),
+        .header_issue      (header_issue),
         .host_rd_req_valid (host_rd_req_valid),
         .host_rd_req_addr  (host_rd_req_addr),
         .host_rd_req_size  (host_rd_req_size),
@@ -668,6 +673,7 @@ module gse #(
         .ret_packet_first  (ret_packet_first),
         .ret_packet_last   (ret_packet_last),
         .ret_desc_last     (ret_desc_last),
+        .ret_header        (ret_header),
         .stray_rd          (stray_rd)
     );
 
@@ -687,7 +693,9 @@ module gse #(
     wire [11:0]  tail_misaligned;
     wire         tail_dropped;
 
-    gse_packer u_packer (
+    gse_packer #(
+        .NUM_CONTEXTS (NUM_CONTEXTS)
+    ) u_packer (
         .clk              (core_clk),
         .reset            (core_reset_copy[2]),
         .ret_valid        (ret_valid),
@@ -701,6 +709,7 @@ module gse #(
         .ret_packet_first (ret_packet_first),
         .ret_packet_last  (ret_packet_last),
         .ret_desc_last    (ret_desc_last),
+        .ret_header       (ret_header),
         .hdr_valid        (hdr_valid),
         .hdr_ready        (hdr_ready),
         .hdr_route        (hdr_route),
@@ -710,6 +719,8 @@ module gse #(
         .hdr_bytes        (hdr_bytes),
         .hdr_desc_last    (hdr_desc_last),
         .hdr_number       (hdr_number),
+        .header_head      (header_head),
+        .header_issue     (header_issue),
         .port_in_reset    (port_in_reset),
         .pay_valid        (pay_valid),
         .pay_ready        (pay_ready),

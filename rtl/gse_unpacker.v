@@ -142,6 +142,7 @@ module gse_unpacker #(
     reg [3:0]   beat_context [0:1];
     reg [11:0]  beat_elements [0:1];
     reg [2:0]   beat_offer [0:1];
+    reg [1:0]   beat_drop;
     wire [2:0]  input_offer = ((ing_count == 12'd0) | (ing_count[11:2] != 10'd0)) ? 3'd4 : ing_count[2:0];
 
     always @(posedge clk) begin
@@ -153,6 +154,22 @@ module gse_unpacker #(
             beat_elements[write_pointer] <= ing_count;
             beat_offer[write_pointer] <= input_offer;
         end
+    end
+
+    // Decide a packet's fate on its first beat
+    // A packet is dropped when its context has no active or fenced scatter descriptor as the first beat is
+    // accepted, or when that descriptor ends before the packet is taken. The flag is sticky in both entries,
+    // so that a descriptor loaded while the packet waits behind the head never takes it.
+    wire [1:0] status_input;
+    wire [1:0] status_entry;
+    wire       input_drop = (status_input == 2'b00);
+    wire       entry_drop = beat_drop[~read_pointer] | (status_entry == 2'b00);
+
+    always @(posedge clk) begin
+        if (ready_q)
+            beat_drop[write_pointer] <= input_drop;
+        if (~ready_q | (write_pointer == read_pointer))
+            beat_drop[~read_pointer] <= entry_drop;
     end
 
     wire         head_valid = (beat_count != 2'd0);
@@ -168,6 +185,7 @@ module gse_unpacker #(
     reg  [3:0]   head_context;
     reg  [11:0]  head_elements;
     reg  [2:0]   head_offer;
+    reg          head_drop;
     wire         stay_from_input = ready_q & (write_pointer == read_pointer);
     wire         pop_from_input = ready_q & (write_pointer != read_pointer);
     wire         stay_first = stay_from_input ? ing_first : head_first;
@@ -175,11 +193,13 @@ module gse_unpacker #(
     wire [3:0]   stay_context = stay_from_input ? ing_context : head_context;
     wire [11:0]  stay_elements = stay_from_input ? ing_count : head_elements;
     wire [2:0]   stay_offer = stay_from_input ? input_offer : head_offer;
+    wire         stay_drop;
     wire         pop_first = pop_from_input ? ing_first : beat_first[~read_pointer];
     wire         pop_last = pop_from_input ? ing_last : beat_last[~read_pointer];
     wire [3:0]   pop_context = pop_from_input ? ing_context : beat_context[~read_pointer];
     wire [11:0]  pop_elements = pop_from_input ? ing_count : beat_elements[~read_pointer];
     wire [2:0]   pop_offer = pop_from_input ? input_offer : beat_offer[~read_pointer];
+    wire         pop_drop = pop_from_input ? input_drop : entry_drop;
 
 
     // Follow the packet at the head
@@ -212,7 +232,9 @@ module gse_unpacker #(
         end
     endfunction
 
-    wire [12:0] remaining = start ? {(head_elements == 12'd0), head_elements} : packet_left;
+    // Read a count of 0 as 2048
+    wire [12:0] start_elements = {1'b0, head_elements[11] | (head_elements == 12'd0), head_elements[10:0]};
+    wire [12:0] remaining = start ? start_elements : packet_left;
     wire [2:0]  group = start ? 3'd0 : packet_group;
 
     wire        delivering = head_valid & (offer_start ? context_active : (mode == MODE_DELIVER));
@@ -437,9 +459,24 @@ module gse_unpacker #(
     // that ends the descriptor, after which the count is not used.
     wire [12:0] remaining_next = remaining - {10'd0, offer_size};
     wire        remaining_ends = (remaining[12:2] == 11'd0) | (remaining == 13'd4) | take_last;
-    wire        beat_done = (group == group_last) | remaining_ends;
-    wire        packet_done = remaining_ends | (head_last & beat_done);
-    wire [11:0] short_count = (head_last & beat_done & ~take_last) ? remaining_next[11:0] : 12'd0;
+    wire        beat_done = ((group == group_last) & ~head_last) | remaining_ends;
+    wire        packet_done = remaining_ends;
+
+    // Skip the elements that a short packet announced but did not bring
+    // The last beat stays at the head once its groups are used up, and the
+    // groups that follow are taken as void groups up to the packet's count.
+    // They step the walker and its offsets as usual and write nothing, so the
+    // next packet continues after the announced elements. Each void group
+    // counts its elements as short.
+    reg         voiding;
+    wire [2:0]  short_count = voiding ? take_number : 3'd0;
+
+    always @(posedge clk) begin
+        if (reset)
+            voiding <= 1'b0;
+        else if (take)
+            voiding <= ~beat_done & (voiding | (head_last & (group == group_last)));
+    end
 
     // A take and a pop without a take never meet, because a take needs an offer
     wire        pop_idle = (dropping & idrop_ready) | discarding;
@@ -447,13 +484,13 @@ module gse_unpacker #(
     assign pop = take ? beat_done : pop_idle;
 
     // Form the next head and offer copies for a take and for no take, and let the take pick last
-    wire [20:0] stay_fields = {stay_first, stay_last, stay_context, stay_elements, stay_offer};
-    wire [20:0] pop_fields = {pop_first, pop_last, pop_context, pop_elements, pop_offer};
-    wire [20:0] taken_fields = beat_done ? pop_fields : stay_fields;
-    wire [20:0] idle_fields = pop_idle ? pop_fields : stay_fields;
+    wire [21:0] stay_fields = {stay_drop, stay_first, stay_last, stay_context, stay_elements, stay_offer};
+    wire [21:0] pop_fields = {pop_drop, pop_first, pop_last, pop_context, pop_elements, pop_offer};
+    wire [21:0] taken_fields = beat_done ? pop_fields : stay_fields;
+    wire [21:0] idle_fields = pop_idle ? pop_fields : stay_fields;
 
     always @(posedge clk) begin
-        {head_first, head_last, head_context, head_elements, head_offer} <= take ? taken_fields : idle_fields;
+        {head_drop, head_first, head_last, head_context, head_elements, head_offer} <= take ? taken_fields : idle_fields;
     end
 
     wire        taken_start = beat_done & pop_first;
@@ -484,12 +521,15 @@ module gse_unpacker #(
         end
     endfunction
 
-    wire [1:0] status_input = context_status(ing_context);
+    // A packet marked for dropping looks up as neither active nor fenced
     wire [1:0] status_head = context_status(head_context);
-    wire [1:0] status_entry = context_status(beat_context[~read_pointer]);
     wire [1:0] status_packet = context_status(packet_context);
-    wire [1:0] status_stay = stay_from_input ? status_input : status_head;
-    wire [1:0] status_pop = pop_from_input ? status_input : status_entry;
+    wire [1:0] status_stay = stay_from_input ? status_input : (status_head & {2{~head_drop}});
+    wire [1:0] status_pop = pop_from_input ? status_input : (status_entry & {2{~beat_drop[~read_pointer]}});
+
+    assign status_input = context_status(ing_context);
+    assign status_entry = context_status(beat_context[~read_pointer]);
+    assign stay_drop = stay_from_input ? input_drop : (head_drop | (status_head == 2'b00));
     wire [1:0] status_target = start ? status_head : status_packet;
     wire [1:0] status_taken = taken_start ? status_pop : status_target;
     wire [1:0] status_idle_head = pop_idle ? status_pop : status_stay;
@@ -547,7 +587,7 @@ module gse_unpacker #(
 
     // Delay the data to meet its addresses
     reg [255:0] delay_data [0:DELAY-1];
-    reg [11:0]  delay_short [0:DELAY-1];
+    reg [2:0]   delay_short [0:DELAY-1];
 
     // Clear the short count of a cycle without a take one stage on, to keep the late take off its bits
     always @(posedge clk) begin
@@ -559,13 +599,14 @@ module gse_unpacker #(
         for (k = 1; k < DELAY; k = k + 1) begin : g_delay
             always @(posedge clk) begin
                 delay_data[k] <= delay_data[k - 1];
-                delay_short[k] <= (k == 1) ? (take_q ? delay_short[0] : 12'd0) : delay_short[k - 1];
+                delay_short[k] <= (k == 1) ? (take_q ? delay_short[0] : 3'd0) : delay_short[k - 1];
             end
         end
     endgenerate
 
     wire [255:0] write_elements = delay_data[DELAY-1];
-    wire [11:0]  write_short = delay_short[DELAY-1];
+    wire [2:0]   write_short = delay_short[DELAY-1];
+    wire         write_void = (write_short != 3'd0);
 
     // Place each element at its byte offset in the word
     wire [7:0] size_mask = (wr_size == 2'd0) ? 8'h01 :
@@ -576,7 +617,7 @@ module gse_unpacker #(
         if (reset)
             host_wr_valid <= 4'd0;
         else
-            host_wr_valid <= {4{wr_valid}} & wr_lanes & ~wr_skip;
+            host_wr_valid <= {4{wr_valid}} & wr_lanes & ~wr_skip & ~{4{write_void}};
     end
 
     // One opcode register serves the four lanes, which carry the same operation. Synthesis merged four
@@ -620,7 +661,7 @@ module gse_unpacker #(
         end else begin
             credit_in <= host_wr_credit;
             take_lanes_q <= take_lanes;
-            skip_return <= {4{wr_valid}} & wr_lanes & wr_skip;
+            skip_return <= {4{wr_valid}} & wr_lanes & (wr_skip | {4{write_void}});
         end
     end
 
@@ -649,24 +690,25 @@ module gse_unpacker #(
         end
     endgenerate
 
-    // Meet a fence only with every credit home and no group offered, which covers a take in this cycle
-    // without waiting for the late grant
-    assign fence_met = (&credits_full) & ~delivering;
+    // Meet a fence with every credit home. A group taken in the same cycle is issued after the fence, as are
+    // the rest of a packet already started, so an offered group does not hold the fence.
+    assign fence_met = &credits_full;
 
-    // Report packet ends, skipped lanes and descriptor ends
-    wire [3:0] misaligned_lanes = wr_lanes & wr_skip & ~wr_poison;
-    wire [3:0] poisoned_lanes = wr_lanes & wr_poison;
+    // Report short groups, skipped lanes and descriptor ends
+    // A void group counts only as short, whatever its addresses would have given.
+    wire [3:0] misaligned_lanes = wr_lanes & wr_skip & ~wr_poison & ~{4{write_void}};
+    wire [3:0] poisoned_lanes = wr_lanes & wr_poison & ~{4{write_void}};
 
     always @(posedge clk) begin
         if (reset)
             sdone_valid <= 1'b0;
         else
-            sdone_valid <= wr_valid & (wr_desc_last | (write_short != 12'd0) | ((wr_lanes & wr_skip) != 4'd0));
+            sdone_valid <= wr_valid & (wr_desc_last | write_void | ((wr_lanes & wr_skip) != 4'd0));
     end
 
     always @(posedge clk) begin
         sdone_context <= wr_context;
-        sdone_short <= write_short;
+        sdone_short <= {9'd0, write_short};
         sdone_misaligned <= {11'd0, misaligned_lanes[0]} + {11'd0, misaligned_lanes[1]} +
                             {11'd0, misaligned_lanes[2]} + {11'd0, misaligned_lanes[3]};
         sdone_read_errors <= {11'd0, poisoned_lanes[0]} + {11'd0, poisoned_lanes[1]} +
