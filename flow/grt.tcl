@@ -20,6 +20,41 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2
 
+# Take the data buffers off the paths under zero on the placement estimate before the route, so that the resizer
+# buffers them again for timing on the routed estimate. The design repairs after placement and after the tree buffer
+# long nets for slew and capacitance alone, and the resizer takes buffers out one at a time. In run 27 one completion
+# path (u_cmd.pick to u_cmd.cmd_cpl_data, 34 cells, 26 of them buffers in two chains) held the resizer at -37.1 ps
+# here. Removed inside the incremental route, the buffers left a merged net routed to 2 of its 12 pins (RSZ-0074 in
+# the slew repair), so they go before the route, which then routes every net whole. Buffers of the clock tree and of
+# the ports stay.
+proc path_buffers {paths} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_full_name [get_property $point pin]]
+      set slash [string last / $pin]
+      if {$slash < 0} continue
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      if {[dict exists $buffers $name] || [string match input* $name] || [string match output* $name]} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+      }
+      if {!$clock} { dict set buffers $name 1 }
+    }
+  }
+  return [dict keys $buffers]
+}
+estimate_parasitics -placement
+set late_paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+set late_buffers [path_buffers $late_paths]
+note "[llength $late_paths] paths under zero on the placement estimate, [llength $late_buffers] data buffers on them removed"
+if {[llength $late_buffers]} { remove_buffers {*}$late_buffers }
+
 # Route and read congestion. Pin access is left to the detailed router, which computes it again: run 15 spent 17.5
 # minutes in it ahead of global routing. The router takes the double rule off a congested trunk net only after its
 # last iteration; with 30 iterations the overflow left on trunk nets stayed for over 30 minutes, with 3 it was gone in
@@ -56,44 +91,6 @@ if {$overflow > 0} {
 # under 10 ps go to SLVT; twins share footprint and pins, so the route stays valid. Hold is not guarded here, since the
 # padding below reads the misses after both. On run 22's estimate (-98.8 ps), size-up and pin swaps alone left
 # -20.9 ps at a walker position register, and all of the moves +10.1 ps.
-# Take the data buffers off the paths under zero before that repair, so that the resizer buffers them again for timing.
-# The design repairs after placement and after the tree buffer long nets for slew and capacitance alone, and the
-# resizer removes one buffer at a time. In run 27 one completion path (u_cmd.pick to u_cmd.cmd_cpl_data, 34 cells, 26 of
-# them buffers in two chains) held the resizer at -37.1 ps. On the placement estimate the same path went from -31.6 to
-# -6.1 ps with the 70 buffers of the four worst paths removed, and to +10.2 ps after repair_timing. Buffers of the
-# clock tree and of the ports stay.
-proc path_buffers {paths} {
-  set block [ord::get_db_block]
-  set buffers {}
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_full_name [get_property $point pin]]
-      set slash [string last / $pin]
-      if {$slash < 0} continue
-      set name [string range $pin 0 [expr {$slash - 1}]]
-      if {[dict exists $buffers $name] || [string match input* $name] || [string match output* $name]} continue
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
-      set clock 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
-      }
-      if {!$clock} { dict set buffers $name 1 }
-    }
-  }
-  return [dict keys $buffers]
-}
-set late_paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
-set late_buffers [path_buffers $late_paths]
-note "[llength $late_paths] paths under zero on the routed estimate, [llength $late_buffers] data buffers on them removed"
-if {[llength $late_buffers]} {
-  global_route -start_incremental
-  remove_buffers {*}$late_buffers
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  report_stage $out routed_global_unbuffered global_routing
-}
 repair_timing -setup -setup_margin 10 -max_passes 20
 
 # Repair data slew with a tenth of the limit to spare. Run 21 repaired slew only after the tree, and its extraction
