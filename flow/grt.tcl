@@ -20,6 +20,41 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2
 
+# Take the data buffers off the paths under zero on the placement estimate before the route, so that the resizer
+# buffers them again for timing on the routed estimate. The design repairs after placement and after the tree buffer
+# long nets for slew and capacitance alone, and the resizer takes buffers out one at a time. In run 27 one completion
+# path (u_cmd.pick to u_cmd.cmd_cpl_data, 34 cells, 26 of them buffers in two chains) held the resizer at -37.1 ps
+# here. Removed inside the incremental route, the buffers left a merged net routed to 2 of its 12 pins (RSZ-0074 in
+# the slew repair), so they go before the route, which then routes every net whole. Buffers of the clock tree and of
+# the ports stay.
+proc path_buffers {paths} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_full_name [get_property $point pin]]
+      set slash [string last / $pin]
+      if {$slash < 0} continue
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      if {[dict exists $buffers $name] || [string match input* $name] || [string match output* $name]} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+      }
+      if {!$clock} { dict set buffers $name 1 }
+    }
+  }
+  return [dict keys $buffers]
+}
+estimate_parasitics -placement
+set late_paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+set late_buffers [path_buffers $late_paths]
+note "[llength $late_paths] paths under zero on the placement estimate, [llength $late_buffers] data buffers on them removed"
+if {[llength $late_buffers]} { remove_buffers {*}$late_buffers }
+
 # Route and read congestion. Pin access is left to the detailed router, which computes it again: run 15 spent 17.5
 # minutes in it ahead of global routing. The router takes the double rule off a congested trunk net only after its
 # last iteration; with 30 iterations the overflow left on trunk nets stayed for over 30 minutes, with 3 it was gone in
@@ -67,6 +102,8 @@ repair_timing -setup -setup_margin 10 -max_passes 20
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
+# Repair setup again where the slew repair buffered a path that the first repair left under 10 ps
+repair_timing -setup -setup_margin 10 -max_passes 20
 report_stage $out routed_global_sized global_routing
 setup_swaps 10 -1000 4 3
 report_stage $out routed_global_swapped global_routing
