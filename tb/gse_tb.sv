@@ -255,7 +255,9 @@ module gse_tb;
       port_rst_n = port_value;
   endtask
 
+  `include "tb/gse_tb_rates.svh"
   `include "tb/gse_tb_tests.svh"
+  `include "tb/gse_tb_faults.svh"
 
   // Generate both clocks
   initial begin

@@ -346,7 +346,7 @@
         ib.first = (b == 0);
         ib.last = (b == nb - 1);
         ib.ctx = (b == 0) ? d.ctx[3:0] : 4'(rand64());
-        ib.count = (b == 0) ? 12'(counts[p]) : 12'(rand64());
+        ib.count = (b == 0) ? 12'((c == 2048) ? 0 : c) : 12'(rand64());
         ib.kind = BEAT_NORMAL;
         ib.gate = (b == 0) ? d : null;
         ib.not_before = 0;

@@ -239,6 +239,28 @@
     $display("BENCH progress: %s memory check, %0d words, %0d mismatches", what, ref_mem.num(), bad);
   endfunction
 
+  // Return the host and stream models to their power-up behaviour, for a case that follows another in one run
+  function void host_defaults();
+    host_profile(4, 40, 64, 70, 80);
+    wr_lat_min = 1;
+    wr_lat_max = 12;
+    wr_cap = 16;
+    grant_delay_max = 8;
+    hold_responses = 1'b0;
+    rd_lane_delay = '{0, 0, 0, 0};
+    idx_limit = 0;
+    own_cycle_stray_tag = -1;
+    settle_late = 1'b0;
+    ring_bounds = 1'b0;
+    cmd_bubble_pct = 20;
+    cpl_ready_pct = 80;
+    ing_gap_pct = 20;
+    ing_gate_delay = 64;
+    egr_ready_pct = 80;
+    egr_ready_force = -1;
+    egr_stop_at = -1;
+  endfunction
+
   function void host_profile(int lat_min, int lat_max, int cap, int credit, int rsp);
     rd_lat_min = lat_min;
     rd_lat_max = lat_max;

@@ -194,6 +194,7 @@
     ctx_desc[ctx] = null;
     d.completed = 1'b1;
     d.cpl_status = st;
+    d.cpl_data = data;
     if (waiting_desc != null)
       if (waiting_desc.ctx == ctx) begin
         start_desc(waiting_desc);

@@ -57,9 +57,14 @@
   endtask
 
   task automatic power_up(real length_ns);
+    int write_credits;
+
+    // Keep the case's write credits, which a core reset inside a run returns to 16
+    write_credits = sb.wr_cap;
     core_rst_n = 1'b0;
     port_rst_n = 1'b0;
     #(length_ns);
+    sb.wr_cap = write_credits;
     drive_resets(1'b1, 1'b1, 1'b1, 1'b1);
     wait_out_of_reset();
     sb.cfg_read(REG_CONTEXTS);
@@ -1946,172 +1951,64 @@
     end
   endtask
 
-  // Ingress counts, packet fates, short packets and the write fence
-  task automatic push_scatter(Desc d, int counts[$], int beats_override[$]);
-    IngBeat beats[$];
-    sb.submit_scatter(d, counts, beats_override, beats);
-    foreach (beats[i])
-      sb.ing_q.push_back(beats[i]);
+  // Start a case that shares a run with the one before it, from the host's power-up behaviour
+  task automatic next_case(string name);
+    $display("BENCH progress: %s follows at core cycle %0d, failures so far %0d", name, sb.core_cycle, sb.fail_count);
+    sb.host_defaults();
   endtask
 
-  task automatic test_ingress();
-    Desc a;
-    Desc b;
-    Desc d;
-    Desc g;
-    int counts[$];
-    int beats_override[$];
-    longint start;
-    longint unsigned offsets[$];
-    sb.host_profile(150, 150, 64, 100, 100);
-    sb.idx_cap = 27;
-    sb.wr_lat_min = 1;
-    sb.wr_lat_max = 3;
-    sb.cmd_bubble_pct = 0;
-    sb.cpl_ready_pct = 100;
-    sb.ing_gap_pct = 0;
-    power_up(40 * core_period_ns);
-
-    // Count 0 announces 2,048 elements, brought in full for 1-byte elements and half of them for 2-byte elements
-    d = sb.make_desc(1'b1, 1'b0, 0, 0);
-    d.count0 = 3000;
-    d.stride0 = 1;
-    d.base = sb.alloc_region(4096);
-    counts = '{0, 952};
-    beats_override.delete();
-    push_scatter(d, counts, beats_override);
-    drain("full 2,048-element packet", 60000);
-    d = sb.make_desc(1'b1, 1'b0, 1, 1);
-    d.count0 = 3000;
-    d.stride0 = 2;
-    d.base = sb.alloc_region(8192);
-    counts = '{0, 952};
-    beats_override = '{64, 0};
-    push_scatter(d, counts, beats_override);
-    drain("2,048-element packet of 2-byte elements in 64 beats", 60000);
-    sb.check_memory("2,048-element packets");
-
-    // A short packet skips the elements that it announced, and the next one continues after them
-    d = sb.make_desc(1'b1, 1'b0, 3, 2);
-    d.count0 = 20;
-    d.stride0 = 8;
-    d.base = sb.alloc_region(256);
-    counts = '{10, 10};
-    beats_override = '{2, 3};
-    push_scatter(d, counts, beats_override);
-    d = sb.make_desc(1'b1, 1'b0, 0, 3);
-    d.count0 = 100;
-    d.stride0 = 1;
-    d.base = sb.alloc_region(256);
-    counts = '{50, 50};
-    beats_override = '{1, 0};
-    push_scatter(d, counts, beats_override);
-    d = sb.make_desc(1'b1, 1'b0, 3, 4);
-    d.count0 = 6;
-    d.stride0 = 8;
-    d.base = sb.alloc_region(256);
-    counts = '{10};
-    beats_override = '{2};
-    push_scatter(d, counts, beats_override);
-    d = sb.random_indexed(1'b1, 5, 60, 20, 30);
-    counts = '{30, 30};
-    beats_override = '{1, 0};
-    push_scatter(d, counts, beats_override);
-    drain("short packets covered by their counts", 60000);
-    sb.check_memory("short packets");
-
-    // A packet that arrives before its context has a descriptor is dropped, even when a scatter loads
-    // for that context while the packet waits behind one that is out of write credits
-    sb.wr_lat_min = 400;
-    sb.wr_lat_max = 400;
-    a = sb.make_desc(1'b1, 1'b0, 3, 0);
-    a.count0 = 68;
-    a.stride0 = 8;
-    a.base = sb.alloc_region(1024);
-    counts = '{68};
-    beats_override.delete();
-    push_scatter(a, counts, beats_override);
-    sb.drop_packet(1, 40, 8);
-    start = sb.core_cycle;
-    while (sb.ing_q.size() > 9 || (sb.ing_cur != null && sb.ing_cur.first)) begin
-      @(posedge core_clk);
-      if (sb.core_cycle - start > 20000) begin
-        sb.fail("early packet for context 1 was never accepted");
-        break;
-      end
-    end
-    $display("BENCH progress: early packet for context 1 accepted at cycle %0d", sb.core_cycle);
-    repeat (5) @(posedge core_clk);
-    b = sb.make_desc(1'b1, 1'b0, 3, 1);
-    b.count0 = 64;
-    b.stride0 = 8;
-    b.base = sb.alloc_region(1024);
-    counts = '{16, 16, 16, 16};
-    push_scatter(b, counts, beats_override);
-    repeat (300) @(posedge core_clk);
-    sb.wr_lat_min = 1;
-    sb.wr_lat_max = 3;
-    drain("early packet dropped beside a late scatter", 60000);
-    sb.cfg_read(REG_INGRESS_DROPS);
-    drain("INGRESS_DROPS", 2000);
-    sb.check_memory("early packet");
-
-    // A fenced indexed gather beside an indexed scatter whose first group waits for its offsets
-    sb.wr_lat_min = 200;
-    sb.wr_lat_max = 200;
-    sb.ring_restart();
-    d = sb.make_desc(1'b1, 1'b0, 3, 0);
-    d.count0 = 120;
-    d.stride0 = 8;
-    d.base = sb.alloc_region(1024);
-    counts = '{30, 30, 30, 30};
-    push_scatter(d, counts, beats_override);
-    drain("strided scatter ahead of the fence", 60000);
-    d = sb.make_desc(1'b1, 1'b1, 3, 1);
-    d.count0 = 400;
-    d.wide = 1'b1;
-    d.scale = 3;
-    d.base = sb.alloc_region(4096);
-    d.index = sb.alloc_region(4096);
-    offsets.delete();
-    for (int j = 0; j < d.count0; j++)
-      offsets.push_back(longint'(j));
-    sb.write_offsets(d.index, 1'b1, offsets);
-    counts = '{256, 144};
-    push_scatter(d, counts, beats_override);
-    repeat (59) @(posedge core_clk);
-    g = sb.make_desc(1'b0, 1'b1, 3, 2);
-    g.count0 = 300;
-    g.wide = 1'b1;
-    g.scale = 3;
-    g.fence = 1'b1;
-    g.base = sb.alloc_region(4096);
-    g.index = sb.alloc_region(4096);
-    offsets.delete();
-    for (int j = 0; j < g.count0; j++)
-      offsets.push_back(longint'(j));
-    sb.write_offsets(g.index, 1'b1, offsets);
-    sb.submit_gather(g);
-    drain("fenced indexed gather beside an offered scatter group", 120000);
-    sb.wr_lat_min = 1;
-    sb.wr_lat_max = 3;
-    sb.check_memory("ingress");
-  endtask
-
+  // Each sign-off run also takes the cases of its subject
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
-      "gather_strided": test_gather_strided();
-      "gather_indexed": test_gather_indexed();
-      "scatter": test_scatter();
+      "gather_strided": begin
+        test_gather_strided();
+        next_case("egress_short_packets");
+        test_egress_short_packets();
+      end
+      "gather_indexed": begin
+        test_gather_indexed();
+        next_case("indexed_skewed");
+        test_indexed_skewed();
+      end
+      "scatter": begin
+        test_scatter();
+        next_case("scatter_full_count");
+        test_scatter_full_count();
+        next_case("scatter_early_drop");
+        test_scatter_early_drop();
+        next_case("scatter_short");
+        test_scatter_short();
+      end
       "commands": test_commands();
       "concurrency": test_concurrency();
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        next_case("egress_core_reset");
+        test_egress_core_reset();
+      end
       "reset_port": test_reset_port();
       "reset_both": test_reset_both();
-      "fence": test_fence();
+      "fence": begin
+        test_fence();
+        next_case("fence_beside_scatter");
+        test_fence_beside_scatter();
+      end
       "random": test_random();
-      "ingress": test_ingress();
+
+      // Each case alone
+      "egress_short_packets": test_egress_short_packets();
+      "gather_context_changes": test_gather_context_changes();
+      "indexed_skewed": test_indexed_skewed();
+      "scatter_full_count": test_scatter_full_count();
+      "scatter_early_drop": test_scatter_early_drop();
+      "scatter_short": test_scatter_short();
+      "egress_core_reset": test_egress_core_reset();
+      "fence_beside_scatter": test_fence_beside_scatter();
+
+      // Both context cases, and the scatter one that the context-change rate does not yet meet
+      "context_changes": test_context_changes();
+      "scatter_context_changes": test_scatter_context_changes();
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
   endtask

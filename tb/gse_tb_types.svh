@@ -97,6 +97,7 @@
     int bound_wrong;
     string case_name;
     int cpl_status;
+    int cpl_data;
     int line_refetches;
     longint refetch_first;
   endclass

@@ -1,0 +1,429 @@
+// Rate and fence bound tests
+
+  // Host for the rate cases: fixed read latency, credits returned without delay
+  task automatic rate_host(int read_latency, int read_credits);
+    sb.host_profile(read_latency, read_latency, read_credits, 100, 100);
+    sb.wr_lat_min = 1;
+    sb.wr_lat_max = 3;
+    sb.grant_delay_max = 0;
+    sb.cmd_bubble_pct = 0;
+    sb.cpl_ready_pct = 100;
+    sb.ing_gap_pct = 0;
+    sb.egr_ready_force = 1;
+  endtask
+
+  // Indexed descriptor as for the index ring cases, with its offset array starting skew bytes into a line
+  function automatic Desc skewed_indexed(bit scatter, int ctx, int n, bit wide, int skew);
+    Desc d;
+    longint unsigned offsets[$];
+    longint offset;
+    d = sb.make_desc(scatter, 1'b1, 3, ctx);
+    d.wide = wide;
+    d.sgn = !scatter;
+    d.scale = 3;
+    d.count0 = n;
+    d.index = sb.alloc_region(n * 8 + 32) + longint'(skew);
+    if (scatter) begin
+      d.opcode = 1;
+      d.base = sb.alloc_region(n * 8);
+    end else begin
+      d.base = sb.alloc_region(64'h10_0000) + 64'h8_0000;
+    end
+    for (int j = 0; j < n; j++) begin
+      offset = scatter ? longint'(j) : longint'(sb.urange(-32768, 32767));
+      offsets.push_back(wide ? offset : (offset & 64'hFFFF_FFFF));
+    end
+    sb.write_offsets(d.index, wide, offsets);
+    return d;
+  endfunction
+
+  // Egress elements of full payload beats, counted at the port from settle cycles after the first read
+  task automatic measure_egress(string figure, Desc d, int settle, int window, int minimum);
+    longint beats0;
+    longint cycle0;
+    longint rate;
+    wait_started(d, figure);
+    core_wait(settle);
+    beats0 = sb.egr_beats_seen - sb.packets_seen;
+    cycle0 = sb.core_cycle;
+    core_wait(window);
+    rate = (sb.egr_beats_seen - sb.packets_seen - beats0) * (32 / d.szb) * 1000 / (sb.core_cycle - cycle0);
+    $display("FIGURE %s %0d", figure, rate);
+    sb.note_check();
+    if (d.completed)
+      sb.fail($sformatf("%s: gather id %0d ended inside its window", figure, d.id));
+    else if (rate < minimum)
+      sb.fail($sformatf("%s: %0d elements per kcycle, below %0d", figure, rate, minimum));
+  endtask
+
+  // Put a scatter's packets on ingress one context after another, a packet each in turn
+  function automatic void interleave_packets(ref IngBeat lists[int][$]);
+    bit left;
+    do begin
+      left = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        while (lists[k].size() > 0) begin
+          sb.ing_q.push_back(lists[k].pop_front());
+          if (sb.ing_q[$].last)
+            break;
+        end
+        if (lists[k].size() > 0)
+          left = 1'b1;
+      end
+    end while (left);
+  endfunction
+
+  // A strided scatter takes write credits and completes. An indexed scatter packet then starts and its first
+  // group waits for its offsets, while a fenced gather is loaded and the credits come home. The gather must
+  // start within its bound of the later of its acceptance and its fence, whatever the waiting group does.
+  task automatic fence_beside_waiting_packet(bit indexed_gather);
+    Desc warm;
+    Desc s;
+    Desc g;
+    IngBeat beats[$];
+    int counts[$];
+    int none[$];
+    string what;
+    longint start;
+    longint from;
+    int trip;
+    int limit;
+    what = $sformatf("fenced %s gather beside a waiting scatter packet", sb.choose(indexed_gather, "indexed", "strided"));
+
+    // Take write credits with a strided scatter
+    warm = sb.make_desc(1'b1, 1'b0, 3, 0);
+    warm.opcode = 1;
+    warm.count0 = 120;
+    warm.stride0 = 8;
+    warm.base = sb.alloc_region(120 * 8);
+    counts.push_back(120);
+    sb.submit_scatter(warm, counts, none, beats);
+    foreach (beats[i])
+      sb.ing_q.push_back(beats[i]);
+    beats.delete();
+    wait_completed(warm, what, 20000);
+
+    // Start an indexed scatter packet while those writes are still being performed
+    s = sb.ring_indexed(1'b1, 1, 400);
+    sb.scatter_held(s, 256, beats);
+    sb.release_packets(beats, 2, 0);
+    start = sb.core_cycle;
+    while (s.packets_in == 0) begin
+      @(posedge core_clk);
+      if (sb.core_cycle - start > 2000) begin
+        sb.fail($sformatf("%s: the indexed scatter's first packet never started", what));
+        return;
+      end
+    end
+
+    // Load the fenced gather behind it
+    if (indexed_gather) begin
+      g = sb.ring_indexed(1'b0, 2, 300);
+    end else begin
+      g = sb.make_desc(1'b0, 1'b0, 3, 2);
+      g.count0 = 300;
+      g.stride0 = 8;
+      g.base = sb.alloc_region(300 * 8);
+    end
+    g.fence = 1'b1;
+    sb.submit_gather(g);
+    $display("BENCH progress: %s: scatter id %0d completed at %0d, packet of scatter id %0d started at %0d, gather id %0d submitted at %0d, %0d writes in flight",
+             what, warm.id, warm.complete_cycle, s.id, s.packets[0].accept_cycle, g.id, sb.core_cycle,
+             sb.host_writes_pending());
+
+    // The case needs the credits home while the packet's first group still waits
+    while (g.fence_met_cycle < 0 && !g.started) begin
+      @(posedge core_clk);
+      if (sb.core_cycle - start > 20000) begin
+        sb.fail($sformatf("%s: the write credits never came home", what));
+        return;
+      end
+    end
+    sb.note_check();
+    if (g.fence_met_cycle < 0 || s.writes_seen != 0 || !g.accepted)
+      sb.fail($sformatf("%s: set-up missed, fence met at %0d with %0d writes of the scatter packet issued",
+                        what, g.fence_met_cycle, s.writes_seen));
+    wait_started(g, what);
+
+    // The first read against the bound
+    from = later(g.accept_cycle, g.fence_met_cycle);
+    trip = sb.ring_round_trip();
+    limit = indexed_gather ? 6 * trip + 104 : sb.FENCE_START_LIMIT;
+    limit = sb.expectation("fence_drain_bound", limit, indexed_gather ? sb.FENCE_START_LIMIT : 4);
+    $display("BENCH progress: %s: accepted at %0d, fence met at %0d, first read at %0d, %0d cycles, bound %0d (L %0d)",
+             what, g.accept_cycle, g.fence_met_cycle, g.first_req_cycle, g.first_req_cycle - from, limit, trip);
+    sb.note_check();
+    if (g.first_req_cycle - from > limit)
+      sb.fail($sformatf("%s: gather id %0d issued its first read %0d cycles after the later of its acceptance and its fence, bound %0d",
+                        what, g.id, g.first_req_cycle - from, limit));
+    drain(what, 60000);
+  endtask
+
+  task automatic test_fence_beside_scatter();
+    rate_host(20, 64);
+    sb.idx_lat_min = 149;
+    sb.idx_lat_max = 149;
+    sb.idx_cap = 27;
+    sb.wr_lat_min = 200;
+    sb.wr_lat_max = 200;
+    power_up(40 * core_period_ns);
+    sb.ring_restart();
+    fence_beside_waiting_packet(1'b1);
+    core_wait(2100);
+    fence_beside_waiting_packet(1'b0);
+    sb.check_memory("fence beside a waiting scatter packet");
+  endtask
+
+  // Gather packets of one, two and four beats: N + 1 port cycles a packet, and one packet opened at most
+  // every second core cycle
+  task automatic test_egress_short_packets();
+    Desc d;
+    int payloads[6] = '{1, 2, 4, 1, 2, 4};
+    int header_rate;
+    int ceiling;
+    int minimum;
+    string figure;
+    rate_host(20, 128);
+    power_up(40 * core_period_ns);
+    foreach (payloads[k]) begin
+      int beats;
+      beats = payloads[k];
+
+      // Answer reads after 100 cycles in the second pass, within the 128 credits of a lane
+      if (k == 3)
+        sb.host_profile(100, 100, 128, 100, 100);
+      figure = $sformatf("egress_%0d_beat_%0d_elements_per_kcycle", beats, sb.rd_lat_min);
+      sb.cfg_write(REG_MAX_PAYLOAD, beats);
+      drain($sformatf("MAX_PAYLOAD %0d", beats), 2000);
+      header_rate = 4000 * beats * 909 / ((beats + 1) * 833);
+      ceiling = (header_rate < 2000 * beats) ? header_rate : 2000 * beats;
+      minimum = sb.expectation($sformatf("egress_rate_%0d_%0d", beats, sb.rd_lat_min), ceiling * 99 / 100,
+                               (beats == 1) ? header_rate : 4000);
+      $display("BENCH progress: %0d-beat packets, reads answered after %0d cycles: header-beat rate %0d, opening rate %0d, minimum %0d",
+               beats, sb.rd_lat_min, header_rate, 2000 * beats, minimum);
+      // Size the gather to outlast its window at the expected rate
+      d = sb.make_desc(1'b0, 1'b0, 3, k % 4);
+      d.count0 = (3500 * ceiling / 1000 + 255) / 256 * 256;
+      d.stride0 = 8;
+      d.base = sb.alloc_region(d.count0 * 8);
+      sb.submit_gather(d);
+      measure_egress(figure, d, 1000, 2000, minimum);
+      drain(figure, 100000);
+    end
+    sb.check_memory("short gather packets");
+  endtask
+
+  // Several gather contexts take turns packet by packet at four elements a cycle
+  task automatic gather_context_rates();
+    Desc d;
+    Desc first;
+    int payloads_gather[4] = '{64, 12, 4, 1};
+
+    // Four strided gathers in packets of 64, 12, 4 and 1 beats, at the rate that the header beat leaves
+    foreach (payloads_gather[k]) begin
+      int beats;
+      int header_rate;
+      int ceiling;
+      beats = payloads_gather[k];
+      sb.cfg_write(REG_MAX_PAYLOAD, beats);
+      drain($sformatf("MAX_PAYLOAD %0d", beats), 2000);
+      header_rate = 4000 * beats * 909 / ((beats + 1) * 833);
+      ceiling = (header_rate < 2000 * beats) ? header_rate : 2000 * beats;
+      ceiling = (ceiling < 4000) ? ceiling : 4000;
+      for (int c = 0; c < 4; c++) begin
+        d = sb.make_desc(1'b0, 1'b0, 3, c);
+        d.count0 = 4096;
+        d.stride0 = 8 * (c + 1);
+        d.base = sb.alloc_region(4096 * 8 * (c + 1));
+        sb.submit_gather(d);
+        if (c == 0)
+          first = d;
+      end
+      measure_egress($sformatf("gather_four_contexts_%0d_beat_elements_per_kcycle", beats), first, 1000, 2000,
+                     sb.expectation($sformatf("context_gather_rate_%0d", beats), ceiling * 99 / 100, 4001));
+      drain($sformatf("four gather contexts, %0d-beat packets", beats), 40000);
+    end
+  endtask
+
+  // Several scatter contexts interleave their packets on ingress at four elements a cycle
+  task automatic scatter_context_rates();
+    Desc d;
+    Desc scatters[4];
+    IngBeat lists[int][$];
+    IngBeat beats_one[$];
+    int counts[$];
+    int none[$];
+    int payloads[3] = '{64, 4, 1};
+
+    // Four strided scatters, a packet from each context in turn
+    foreach (payloads[k]) begin
+      int beats;
+      beats = payloads[k];
+      for (int c = 0; c < 4; c++) begin
+        d = sb.make_desc(1'b1, 1'b0, 3, 4 + c);
+        d.opcode = c % 2;
+        d.count0 = 4096;
+        d.stride0 = 8;
+        d.base = sb.alloc_region(4096 * 8);
+        counts.delete();
+        for (int p = 0; p < 4096 / (4 * beats); p++)
+          counts.push_back(4 * beats);
+        beats_one.delete();
+        sb.submit_scatter(d, counts, none, beats_one);
+        lists[c] = beats_one;
+        scatters[c] = d;
+      end
+      interleave_packets(lists);
+      measure_window($sformatf("scatter_four_contexts_%0d_beat_elements_per_kcycle", beats), 1'b1, scatters[0], 200,
+                     2000, sb.expectation($sformatf("context_scatter_rate_%0d", beats), 3960, 4001));
+      drain($sformatf("four scatter contexts, %0d-beat packets", beats), 40000);
+    end
+  endtask
+
+  task automatic test_gather_context_changes();
+    rate_host(20, 128);
+    power_up(40 * core_period_ns);
+    gather_context_rates();
+    sb.check_memory("gather context changes");
+  endtask
+
+  task automatic test_scatter_context_changes();
+    rate_host(20, 128);
+    power_up(40 * core_period_ns);
+    scatter_context_rates();
+    sb.check_memory("scatter context changes");
+  endtask
+
+  task automatic test_context_changes();
+    rate_host(20, 128);
+    power_up(40 * core_period_ns);
+    gather_context_rates();
+    scatter_context_rates();
+    sb.check_memory("context changes");
+  endtask
+
+  // Indexed gather and indexed scatter together, each offset array starting inside a line
+  task automatic split_skewed(int trip_cycles, bit wide, int gather_skew, int scatter_skew);
+    Desc g;
+    Desc s;
+    IngBeat beats[$];
+    longint open;
+    longint cycle0;
+    longint gather_rate;
+    longint scatter_rate;
+    int gather0;
+    int scatter0;
+    int trip;
+    int minimum;
+    sb.idx_lat_min = trip_cycles - 1;
+    sb.idx_lat_max = trip_cycles - 1;
+    sb.idx_limit = trip_cycles + 3;
+    sb.ring_restart();
+    g = skewed_indexed(1'b0, 0, 8192, wide, gather_skew);
+    s = skewed_indexed(1'b1, 1, 8192, wide, scatter_skew);
+    sb.submit_gather(g);
+    sb.scatter_held(s, 256, beats);
+    sb.release_packets(beats, 32, 0);
+    wait_started(g, "skewed offsets");
+    wait_started(s, "skewed offsets");
+
+    // One window for both directions
+    trip = sb.ring_round_trip();
+    open = later(sb.indexed_first[0], sb.indexed_first[1]) + 2 * trip + 20;
+    $display("BENCH progress: skewed offsets at L %0d, %0d-bit offsets from byte %0d and %0d of a line: first read at %0d, first write at %0d, window opens at %0d",
+             trip, wide ? 64 : 32, gather_skew, scatter_skew, sb.indexed_first[0], sb.indexed_first[1], open);
+    while (sb.core_cycle < open)
+      @(posedge core_clk);
+    gather0 = elements_issued(g);
+    scatter0 = elements_issued(s);
+    cycle0 = sb.core_cycle;
+    core_wait(2000);
+    gather_rate = longint'(elements_issued(g) - gather0) * 1000 / (sb.core_cycle - cycle0);
+    scatter_rate = longint'(elements_issued(s) - scatter0) * 1000 / (sb.core_cycle - cycle0);
+    $display("FIGURE skewed_split_gather_L%0d_%0d_elements_per_kcycle %0d", trip, wide ? 64 : 32, gather_rate);
+    $display("FIGURE skewed_split_scatter_L%0d_%0d_elements_per_kcycle %0d", trip, wide ? 64 : 32, scatter_rate);
+    minimum = sb.expectation("skewed_split_rate", 1980, 3960);
+    sb.note_check();
+    if (g.rd_left == 0 || s.wr_left == 0)
+      sb.fail($sformatf("skewed offsets at L %0d, %0d-bit: a descriptor ended inside the window", trip, wide ? 64 : 32));
+    else if (gather_rate < minimum || scatter_rate < minimum)
+      sb.fail($sformatf("skewed offsets at L %0d, %0d-bit: gather %0d and scatter %0d elements per kcycle, below %0d each",
+                        trip, wide ? 64 : 32, gather_rate, scatter_rate, minimum));
+    drain($sformatf("skewed offsets at L %0d", trip), 60000);
+  endtask
+
+  // The gather streams while the scatter wakes for one short packet every 1,400 cycles, both offset arrays
+  // starting inside a line. Over whole periods of the scatter the gather keeps 2 x (1,024 - R) / (1,024 + R)
+  // elements a cycle, R = 2L + 12.
+  task automatic heartbeat_skewed(int trip_cycles);
+    Desc g;
+    Desc s;
+    IngBeat beats[$];
+    longint start;
+    longint elements;
+    longint cycles;
+    longint rate;
+    int trip;
+    int floor_rate;
+    sb.idx_lat_min = trip_cycles - 1;
+    sb.idx_lat_max = trip_cycles - 1;
+    sb.idx_limit = trip_cycles + 3;
+    sb.ring_restart();
+    g = skewed_indexed(1'b0, 2, 16384, 1'b1, 8);
+    s = skewed_indexed(1'b1, 3, 4 * 16, 1'b1, 24);
+    sb.submit_gather(g);
+    sb.scatter_held(s, 16, beats);
+    wait_started(g, "skewed heartbeat");
+    for (int p = 0; p < 4; p++)
+      sb.release_packets(beats, 1, g.first_req_cycle + 400 + p * 1400);
+    start = sb.core_cycle;
+    while (sb.scatter_first_cycles.size() < 4 && sb.core_cycle - start < 20000)
+      @(posedge core_clk);
+
+    // Average over the three whole periods between the scatter's first writes
+    trip = sb.ring_round_trip();
+    sb.note_check();
+    if (sb.scatter_first_cycles.size() < 4) begin
+      sb.fail($sformatf("skewed heartbeat: %0d first scatter writes, expected 4", sb.scatter_first_cycles.size()));
+    end else begin
+      elements = sb.scatter_first_reads[3] - sb.scatter_first_reads[0];
+      cycles = sb.scatter_first_cycles[3] - sb.scatter_first_cycles[0];
+      rate = elements * 1000 / cycles;
+      floor_rate = sb.expectation("skewed_heartbeat_floor", 2000 * (1024 - (2 * trip + 12)) / (1024 + 2 * trip + 12), 3960);
+      $display("FIGURE skewed_heartbeat_gather_L%0d_elements_per_kcycle %0d", trip, rate);
+      $display("BENCH progress: skewed heartbeat: first writes at %0d, %0d, %0d, %0d, L %0d, floor %0d",
+               sb.scatter_first_cycles[0], sb.scatter_first_cycles[1], sb.scatter_first_cycles[2],
+               sb.scatter_first_cycles[3], trip, floor_rate);
+      if (g.rd_left == 0)
+        sb.fail("skewed heartbeat: the gather ended inside the periods");
+      else if (elements * 1000 * (1024 + 2 * trip + 12) < longint'(2000) * (1024 - (2 * trip + 12)) * cycles ||
+               rate < floor_rate)
+        sb.fail($sformatf("skewed heartbeat: gather %0d elements per kcycle over whole scatter periods, below %0d", rate,
+                          floor_rate));
+    end
+    drain("skewed heartbeat", 60000);
+  endtask
+
+  task automatic test_indexed_skewed();
+    int trips[5] = '{10, 40, 80, 120, 120};
+    int gather_skews[5] = '{8, 16, 24, 8, 20};
+    int scatter_skews[5] = '{8, 24, 16, 24, 12};
+    rate_host(20, 128);
+
+    // Grant the index lane enough for the longest round trip; each case holds the engine to L + 3
+    sb.idx_cap = 128;
+    sb.idx_limit = trips[0] + 3;
+    power_up(40 * core_period_ns);
+    foreach (trips[k]) begin
+      split_skewed(trips[k], k < 4, gather_skews[k], scatter_skews[k]);
+      core_wait(2100);
+
+      // The start-stop row at L = 52, before the index credits grow past 55
+      if (trips[k] == 40) begin
+        heartbeat_skewed(52);
+        core_wait(2100);
+      end
+    end
+    sb.idx_limit = 0;
+    sb.check_memory("skewed offset arrays");
+  endtask
