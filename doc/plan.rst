@@ -710,7 +710,12 @@ register files, each holding 64 bits of every beat. The write side runs on
 Gray code through synchronizer wrappers. Packet headers do not use the
 payload FIFO. The packer pushes the header fields, with the length latched
 when the packet opens, into a flop-based header queue, and the egress unit
-expands them into a 256-bit header beat on the port side.
+expands them into a 256-bit header beat on the port side. Until then a
+packet's own header fields (number, length, beats, last flag and context)
+ride in the metadata row of its first group, and the packer keeps the route
+and id once a context. The packer's eight-entry queue therefore holds a
+packet only from its opening to the issue of its first group, and the number
+of open packets no longer limits short packets across the read round trip.
 
 With the last payload beat of each packet the packer pushes a tail entry
 (context, error counts, last packet of the descriptor). The poison flag goes
@@ -751,7 +756,8 @@ Memories
    * - 1
      - ``fakeregfile_128x64``
      - 8.36 x 33.60
-     - Group metadata, one row per slot
+     - Group metadata, one row per slot, with the header fields of a
+       packet's first group
      - ``core_clk`` on both ports
    * - 4
      - ``fakeregfile_128x64``
