@@ -70,3 +70,9 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 25,RTL 1e6d1bc frozen (flow d57590b; 14 threads),routed ECO on the extraction: threshold-voltage swaps only (hold swaps in two passes; one leaf buffer to SLVT for an input hold path; no cell change),2.0,26.7,0.0,3.4,,0,21110.3,172508,5,routing.rst
 25,RTL 1e6d1bc frozen (flow d57590b; 1 thread a session),routed and extracted: make report-timing in every mode and corner (setup and hold met in all twelve; hold at FF at least +6.0 ps) and make check-clocks (slew 48.6/41.4 ps; skew 43.4/15.3 ps; trunks 92.7% on M6 and M7),2.0,24.4,0.0,6.0,,0,21110.3,172508,15,routing.rst
 26,RTL 1e6d1bc frozen (trial on run 25's placement; leaf clusters of 32; tree buffers moved clear of the M6 and M5 power straps),routed ECO after a route without violations (7 iterations; 30 minutes; 25.9 GB): trunks 93.2% on M6 and M7; left out,0.1,23.5,0.0,6.1,0,0,,171535,30,routing.rst
+27,RTL 91bac64 with the port fault repairs (flow d57590b; 8 threads; empty build folder),synthesis (125384 cells) and placement,-52.2,-25.4,-1520.9,24.7,,,19915.5,157176,28,routing.rst
+27,RTL 91bac64 (flow d57590b; 8 threads),tree stage,-106.5,-11.1,-2543.6,-3.2,,,20736.9,165218,7,routing.rst
+27,RTL 91bac64 (flow d57590b; 8 threads),global route: one completion path (u_cmd.pick to cmd_cpl_data; 26 of 34 cells buffers) left at -44.4 ps; detailed route stopped in its fifth iteration,-44.4,9.2,-114.7,11.7,0,,21397.9,174072,38,routing.rst
+28,RTL 91bac64 with a standby gather walker (trial; not kept),placement: 133953 cells synthesized; walker select into the first address stage at -138.1 ps; stopped in the tree stage,-138.1,-46.9,-11624.2,24.8,,,20852.2,165271,22,routing.rst
+29,RTL 91bac64 (flow 7a8432d; 8 threads; run 27's tree stage),global route: data buffers of 224 paths under zero removed inside the incremental route (533 buffers); repair_timing reached -2.5 ps; stopped by RSZ-0074 in the slew repair,-2.5,,,,0,,,,,routing.rst
+30,RTL 91bac64 (flow 5835340; 8 threads; run 27's tree stage),global route: data buffers of 103 paths under zero removed before the route (355 buffers); hold padded to 15 ps in two rounds (8385 + 253 pins); trunk guides 100.0% on M6 and M7 after raising 15 nets,0.5,-2.2,-5.8,9.5,0,,21392.1,174037,40,routing.rst
