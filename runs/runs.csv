@@ -76,3 +76,5 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 28,RTL 91bac64 with a standby gather walker (trial; not kept),placement: 133953 cells synthesized; walker select into the first address stage at -138.1 ps; stopped in the tree stage,-138.1,-46.9,-11624.2,24.8,,,20852.2,165271,22,routing.rst
 29,RTL 91bac64 (flow 7a8432d; 8 threads; run 27's tree stage),global route: data buffers of 224 paths under zero removed inside the incremental route (533 buffers); repair_timing reached -2.5 ps; stopped by RSZ-0074 in the slew repair,-2.5,,,,0,,,,,routing.rst
 30,RTL 91bac64 (flow 5835340; 8 threads; run 27's tree stage),global route: data buffers of 103 paths under zero removed before the route (355 buffers); hold padded to 15 ps in two rounds (8385 + 253 pins); trunk guides 100.0% on M6 and M7 after raising 15 nets,0.5,-2.2,-5.8,9.5,0,,21392.1,174037,40,routing.rst
+30,RTL 91bac64 (flow 5835340; 14 threads),detailed route: converged after six router iterations in 55 minutes (peak 26.4 GB),,,,,,0,,174037,55,routing.rst
+30,RTL 91bac64 (flow 5835340; 14 threads),routed ECO on the extraction: 34 cells to SLVT on 9 setup paths; 4 to RVT for hold; 11 slew drivers to SLVT; one clock driver made stronger and its 2 nets routed again (19 minutes; 33.0 GB),2.6,10.9,0.0,5.1,,0,,174037,36,routing.rst

@@ -8,12 +8,30 @@ credit-controlled host lanes with up to 512 reads in flight and packs them
 into 256-bit packets for the fabric. For scatter it splits 256-bit ingress
 payload into four 64-bit element writes a cycle, with byte masks and an
 atomic opcode. The block `gse` is closed flat on ASAP7 at a long-life grade,
-with core_clk at 1.1 GHz, port_clk at 1.2 GHz and 11 SRAM macros. The RTL is
-frozen at commit 1e6d1bc with four descriptor contexts.
+with core_clk at 1.1 GHz, port_clk at 1.2 GHz and 11 SRAM macros. The RTL
+has four descriptor contexts.
 
-![Routed block of run 23 (RTL 1e6d1bc, flow eaaad4a), drawn by flow/image.tcl](runs/routed.png)
+![Routed block of run 30 (RTL 91bac64, flow 5835340), drawn by flow/image.tcl](runs/routed.png)
 
 ## Status
+
+The RTL of this commit is the one frozen at 1e6d1bc with the repairs of
+seven faults found at the ports (completion counts, early and short ingress
+packets, the write fence, egress after a core reset, short gather packets
+and offset arrays that start inside a line), at commit 91bac64. The eighth
+fault, the cycles lost at each change of context, is not repaired (see
+*Open items*). The testbench holds a test of each fault, and the sign-off
+command's lock, design, bench, coverage and mutant checks pass on this RTL
+and bench.
+
+Run 30 lays this RTL out with the flow of commit 5835340. It routes without
+violations, and its routed ECO met setup (+2.6 ps on core_clk, +10.9 ps on
+port_clk) and hold (+5.1 ps) at SS and FF on the extraction. The project's
+own checks and a part of the sign-off command (every check but the
+function checks, already run, and IR) were running on run 30 at this
+commit, so the table below still gives release 1.0 (run 23, RTL 1e6d1bc),
+which predates the repairs. The whole sign-off command has not been run on
+run 30, so it is **not signed off**.
 
 Release 1.0 (commit aae3b59) is built from run 23 (RTL 1e6d1bc, synthesis
 964d7c4, flow eaaad4a). Its `make signoff` gave `SIGNOFF PASS` with all 28
@@ -73,6 +91,21 @@ is kept in `runs/runs.csv` and the records in `runs/`, chiefly
 
 ## Open items
 
+**Rates of several contexts in turn.** Each direction has one walker, and a
+change of context leaves it idle for three core cycles. Four gather
+contexts in turn keep 3,820, 3,202, 2,284 and 800 elements per kcycle with
+64-, 12-, 4- and 1-beat packets, and four scatter contexts in turn 3,826,
+2,286 and 1,000 with 64-, 4- and 1-beat packets, against 3,960 and the
+header-beat limits. `make bench-misses` runs these cases and fails on them.
+They are kept out of the sign-off bench, which therefore does not judge
+them, and they stand in `signoff/pending`. A standby gather walker, loaded
+while the current packet runs, reached every gather rate on RTL but added
+8,569 cells and left -138.1 ps at placement (run 28), and was left out.
+Taking a scatter group in the cycle after its walker fetch leaves two idle
+cycles (3,880, 2,666 and 1,334) and was not laid out. A scatter with no idle
+cycle at 1-beat packets needs the next context's walker state a cycle ahead
+of the ingress buffer's head, which the two-beat buffer cannot give.
+
 **Clock trunk share.** Run 23's layout showed three causes of trunk wire
 below M6: one register (`u_iter.g_walker[1].sign`) on a trunk net, which
 made the global router take the whole net for a leaf net, ten more trunk
@@ -111,7 +144,9 @@ The detailed route runs alone on the machine at 14 threads. It peaked at
 49.0 GB in 2 h 49 min in run 23 (about 7 GB of it in swap), and at 47.8 GB
 in a clean build of e53f606. Run 25's route, with the trunk changes above
 and about 8,800 more hold cells, peaked at 26.3 GB and converged in 35
-minutes after seven iterations. Which change made the difference was not
+minutes after seven iterations, and run 30's peaked at 26.4 GB in 55
+minutes after six. The routed ECO of run 30 routed two nets again and
+peaked at 33.0 GB. Which change made the difference to run 23 was not
 isolated, so the earlier peak is still possible. On a 48 GB machine you
 need a swap file of about 32 GB. The route and ECO stages stop before
 routing when the free memory is below their estimate (about 45 GB),
