@@ -78,3 +78,4 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 30,RTL 91bac64 (flow 5835340; 8 threads; run 27's tree stage),global route: data buffers of 103 paths under zero removed before the route (355 buffers); hold padded to 15 ps in two rounds (8385 + 253 pins); trunk guides 100.0% on M6 and M7 after raising 15 nets,0.5,-2.2,-5.8,9.5,0,,21392.1,174037,40,routing.rst
 30,RTL 91bac64 (flow 5835340; 14 threads),detailed route: converged after six router iterations in 55 minutes (peak 26.4 GB),,,,,,0,,174037,55,routing.rst
 30,RTL 91bac64 (flow 5835340; 14 threads),routed ECO on the extraction: 34 cells to SLVT on 9 setup paths; 4 to RVT for hold; 11 slew drivers to SLVT; one clock driver made stronger and its 2 nets routed again (19 minutes; 33.0 GB),2.6,10.9,0.0,5.1,,0,,174037,36,routing.rst
+30,RTL 91bac64 (flow 5835340),routed and extracted: check-final (SLVT 3.5%) scan-sim and reset-sim pass; check-clocks: slew 53.1/43.5 ps and skew 53.0/18.3 ps at SS; trunks 92.7% on M6 and M7; sign-off command in part (size structure equiv rtl lvs gatesim drc pass; stopped with the session),2.6,10.9,0.0,5.1,,0,,174037,,signoff_run30_partial.txt

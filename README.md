@@ -26,12 +26,18 @@ and bench.
 
 Run 30 lays this RTL out with the flow of commit 5835340. It routes without
 violations, and its routed ECO met setup (+2.6 ps on core_clk, +10.9 ps on
-port_clk) and hold (+5.1 ps) at SS and FF on the extraction. The project's
-own checks and a part of the sign-off command (every check but the
-function checks, already run, and IR) were running on run 30 at this
-commit, so the table below still gives release 1.0 (run 23, RTL 1e6d1bc),
-which predates the repairs. The whole sign-off command has not been run on
-run 30, so it is **not signed off**.
+port_clk) and hold (+5.1 ps) at SS and FF on the extraction. On run 30,
+`make check-final`, `scan-sim` (16 chains, 21,617 flops) and `reset-sim`
+pass, and `make check-clocks` passes all but the trunk share: clock slew
+53.1 ps on core_clk and 43.5 ps on port_clk at SS (limit 60), skew 53.0 and
+18.3 ps (limit 80), and 92.7% of 10,137.2 um of trunk wire on M6 and M7
+(limit 95%). Of the sign-off command, the size, structure, equiv, rtl, lvs,
+gatesim and drc checks had passed on run 30 when its run was stopped with
+the session (`runs/signoff_run30_partial.txt`); the others, IR among them,
+were not judged, and `make report-timing` and the views were not run. The
+table below therefore still gives release 1.0 (run 23, RTL 1e6d1bc), which
+predates the repairs. The whole sign-off command has not been run on run
+30, so it is **not signed off**.
 
 Release 1.0 (commit aae3b59) is built from run 23 (RTL 1e6d1bc, synthesis
 964d7c4, flow eaaad4a). Its `make signoff` gave `SIGNOFF PASS` with all 28
