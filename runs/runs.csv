@@ -79,3 +79,5 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 30,RTL 91bac64 (flow 5835340; 14 threads),detailed route: converged after six router iterations in 55 minutes (peak 26.4 GB),,,,,,0,,174037,55,routing.rst
 30,RTL 91bac64 (flow 5835340; 14 threads),routed ECO on the extraction: 34 cells to SLVT on 9 setup paths; 4 to RVT for hold; 11 slew drivers to SLVT; one clock driver made stronger and its 2 nets routed again (19 minutes; 33.0 GB),2.6,10.9,0.0,5.1,,0,,174037,36,routing.rst
 30,RTL 91bac64 (flow 5835340),routed and extracted: check-final (SLVT 3.5%) scan-sim and reset-sim pass; check-clocks: slew 53.1/43.5 ps and skew 53.0/18.3 ps at SS; trunks 92.7% on M6 and M7; sign-off command in part (size structure equiv rtl lvs gatesim drc pass; stopped with the session),2.6,10.9,0.0,5.1,,0,,174037,,signoff_run30_partial.txt
+31,RTL 91bac64 with the gather standby copied into the walker (trial; not kept),placement: 128154 cells synthesized; worst path in the iterator -39.4 ps; not taken further,-73.5,-5.6,-2097.3,24.4,,,20076.3,158040,27,routing.rst
+32,RTL 91bac64 with the scatter context switch (trial; not kept),placement: 132646 cells synthesized; port stage settle to the take count at -108.0 ps; not taken further,-108.0,2.7,-1332.1,23.3,,,20923.1,164136,26,routing.rst
