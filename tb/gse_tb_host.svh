@@ -362,6 +362,7 @@
         fail($sformatf("index lane: line %h of fenced gather id %0d requested before its fence was met", line << 5,
                        line_waiting.id));
       idx_request_cycle[tag] = core_cycle;
+      idx_held[tag] = 1'b0;
       if (idx_line_seen.exists(line)) begin
         Desc owner;
         idx_refetches++;
@@ -457,8 +458,15 @@
     start = urange(0, 127);
     for (int i = 0; i < 128; i++) begin
       t = (start + i) & 127;
-      if (pend_valid[l][t] && pend_due[l][t] <= core_cycle)
+      if (pend_valid[l][t] && pend_due[l][t] <= core_cycle) begin
+        if (l == IDX_LANE && discard_hold(t)) begin
+          if (!idx_held[t])
+            discard_holds++;
+          idx_held[t] = 1'b1;
+          continue;
+        end
         return t;
+      end
     end
     return -1;
   endfunction
@@ -562,12 +570,19 @@
         end
         if (host_idx_rsp_error)
           host_idx_rsp_data = rand256();
-        if (core_cycle + 1 - idx_request_cycle[t] > idx_round_trip_max)
+
+        // Keep held responses, and those queued behind them, out of L
+        if (idx_held[t])
+          idx_backlog = 1'b1;
+        if (!idx_backlog && core_cycle + 1 - idx_request_cycle[t] > idx_round_trip_max)
           idx_round_trip_max = int'(core_cycle + 1 - idx_request_cycle[t]);
+        idx_held[t] = 1'b0;
         pend_valid[IDX_LANE][t] = 1'b0;
         pend_count[IDX_LANE]--;
         rd_owed[IDX_LANE]++;
       end
+      if (idx_backlog && !idx_due_waiting())
+        idx_backlog = 1'b0;
       if (stray_tag[IDX_LANE].size() > 0 && !host_idx_rsp_valid && !pend_valid[IDX_LANE][stray_tag[IDX_LANE][0]]) begin
         host_idx_rsp_valid = 1'b1;
         host_idx_rsp_tag = 7'(stray_tag[IDX_LANE][0]);

@@ -23,6 +23,11 @@
   // Error responses to lines that a change of hands has discarded
   bit discard_errors_armed = 1'b0;
   int discard_errors_sent = 0;
+  int discard_holds = 0;
+  bit idx_held[128];
+
+  // Set from the release of held responses until the index lane has caught up with its due responses
+  bit idx_backlog = 1'b0;
 
   // A check named by +wrong=NAME runs against a deliberately wrong expectation, so that it can be seen to fail
   string wrong_name = "";
@@ -178,6 +183,24 @@
       return 1'b0;
     change = indexed_last[1] + LAPSED_CHANGE_DELAY;
     return idx_request_cycle[tag] <= change - 2 && core_cycle + 1 >= change + 2;
+  endfunction
+
+  // Hold the responses of lines requested in the 2L cycles before the join until after it. The gather
+  // fetches its lines in bursts, and a join in a gap between them would otherwise find no line in flight.
+  function bit discard_hold(int tag);
+    longint change;
+    if (!discard_errors_armed || indexed_last[1] < 0)
+      return 1'b0;
+    change = indexed_last[1] + LAPSED_CHANGE_DELAY;
+    return idx_request_cycle[tag] >= change - 2 * ring_round_trip() && idx_request_cycle[tag] <= change - 2 &&
+           core_cycle + 1 < change + 2;
+  endfunction
+
+  function bit idx_due_waiting();
+    for (int t = 0; t < 128; t++)
+      if (pend_valid[IDX_LANE][t] && pend_due[IDX_LANE][t] <= core_cycle)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // Expect, wrongly, that a discarded line's error reaches the gather whose offsets it holds

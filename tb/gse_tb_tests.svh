@@ -947,8 +947,8 @@
   endtask
 
   // Both directions stream indexed elements, each at 2 elements a cycle from 2L + 20 cycles after the
-  // later first request or write. When the scatter ends, the gather's lines in flight at the join get
-  // error responses, which must affect nothing.
+  // later first request or write. When the scatter ends, the gather's lines requested in the 2L cycles
+  // before the join are answered after it, with errors, which must affect nothing.
   task automatic ring_both_streaming();
     Desc g;
     Desc s;
@@ -993,15 +993,16 @@
       sb.fail($sformatf("both streaming: gather %0d and scatter %0d elements per kcycle, below %0d each",
                         gather_rate, scatter_rate, minimum));
 
-    // Answer with errors the lines that the join discards
+    // Answer with errors the lines that the join discards, holding the last ones requested before it
+    sb.discard_holds = 0;
     sb.discard_errors_armed = 1'b1;
     wait_completed(s, "both streaming", 20000);
     change = sb.indexed_last[1] + sb.LAPSED_CHANGE_DELAY;
     while (sb.core_cycle < change + 2 * trip + 8)
       @(posedge core_clk);
     sb.discard_errors_armed = 1'b0;
-    $display("BENCH progress: discarded lines: scatter's last write at %0d, join at %0d, %0d error responses, gather reading until %0d",
-             sb.indexed_last[1], change, sb.discard_errors_sent, sb.indexed_last[0]);
+    $display("BENCH progress: discarded lines: scatter's last write at %0d, join at %0d, %0d responses held over it, %0d error responses, gather reading until %0d",
+             sb.indexed_last[1], change, sb.discard_holds, sb.discard_errors_sent, sb.indexed_last[0]);
     sb.note_check();
     if (sb.discard_errors_sent == 0 || sb.indexed_last[0] <= change)
       sb.fail("discarded lines: no error response fell on a line in flight at the join");
