@@ -53,7 +53,7 @@
     if (d.completed)
       sb.fail($sformatf("%s: gather id %0d ended inside its window", figure, d.id));
     else if (rate < minimum)
-      sb.fail($sformatf("%s: %0d elements per kcycle, below %0d", figure, rate, minimum));
+      sb.fail($sformatf("%s: below %0d, measured %0d elements per kcycle", figure, minimum, rate));
   endtask
 
   // Put a scatter's packets on ingress one context after another, a packet each in turn

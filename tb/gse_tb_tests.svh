@@ -96,7 +96,7 @@
     $display("FIGURE %s %0d", figure, rate);
     sb.note_check();
     if (rate < minimum)
-      sb.fail($sformatf("%s: %0d elements per kcycle, below %0d", figure, rate, minimum));
+      sb.fail($sformatf("%s: below %0d, measured %0d elements per kcycle", figure, minimum, rate));
   endtask
 
   function automatic longint later(longint a, longint b);
@@ -149,7 +149,7 @@
     if ((d.scatter ? d.wr_left : d.rd_left) == 0)
       sb.fail($sformatf("%s: descriptor id %0d ended inside its window", figure, d.id));
     else if (rate < minimum)
-      sb.fail($sformatf("%s: %0d elements per kcycle, below %0d", figure, rate, minimum));
+      sb.fail($sformatf("%s: below %0d, measured %0d elements per kcycle", figure, minimum, rate));
   endtask
 
   // One direction streams indexed elements while the other takes no indexed group. The window opens
