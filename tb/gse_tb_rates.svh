@@ -57,11 +57,11 @@
   endtask
 
   // Put a scatter's packets on ingress one context after another, a packet each in turn
-  function automatic void interleave_packets(ref IngBeat lists[int][$]);
+  function automatic void interleave_packets(ref IngBeat lists[int][$], input int turns);
     bit left;
     do begin
       left = 1'b0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < turns; k++) begin
         while (lists[k].size() > 0) begin
           sb.ing_q.push_back(lists[k].pop_front());
           if (sb.ing_q[$].last)
@@ -71,6 +71,14 @@
           left = 1'b1;
       end
     end while (left);
+  endfunction
+
+  function automatic string turns_word(int turns);
+    case (turns)
+      2: return "two";
+      3: return "three";
+      default: return "four";
+    endcase
   endfunction
 
   // A strided scatter takes write credits and completes. An indexed scatter packet then starts and its first
@@ -214,39 +222,48 @@
   endtask
 
   // Several gather contexts take turns packet by packet at four elements a cycle
-  task automatic gather_context_rates();
+  task automatic gather_context_rates(int turns, int payloads[$]);
     Desc d;
     Desc first;
-    int payloads_gather[4] = '{64, 12, 4, 1};
+    int elements;
+    string figure;
+    string expected;
 
-    // Four strided gathers in packets of 64, 12, 4 and 1 beats, at the rate that the header beat leaves
-    foreach (payloads_gather[k]) begin
+    // Hold the total at 16,384 elements so that the gathers outlast the window at any rate
+    elements = (16384 / turns + 255) / 256 * 256;
+
+    // Strided gathers in turn, at the rate that the header beat leaves
+    foreach (payloads[k]) begin
       int beats;
       int header_rate;
       int ceiling;
-      beats = payloads_gather[k];
+      beats = payloads[k];
       sb.cfg_write(REG_MAX_PAYLOAD, beats);
       drain($sformatf("MAX_PAYLOAD %0d", beats), 2000);
       header_rate = 4000 * beats * 909 / ((beats + 1) * 833);
       ceiling = (header_rate < 2000 * beats) ? header_rate : 2000 * beats;
       ceiling = (ceiling < 4000) ? ceiling : 4000;
-      for (int c = 0; c < 4; c++) begin
-        d = sb.make_desc(1'b0, 1'b0, 3, c);
-        d.count0 = 4096;
+      figure = $sformatf("gather_%s_contexts_%0d_beat_elements_per_kcycle", turns_word(turns), beats);
+      expected = (turns == 4) ? $sformatf("context_gather_rate_%0d", beats)
+                              : $sformatf("context_gather_rate_%0d_of_%0d", beats, turns);
+      $display("BENCH progress: %0d gather contexts in turn, %0d-beat packets, %0d elements each, minimum %0d", turns,
+               beats, elements, ceiling * 99 / 100);
+      for (int c = 0; c < turns; c++) begin
+        d = sb.make_desc(1'b0, 1'b0, 3, c % sb.num_contexts);
+        d.count0 = elements;
         d.stride0 = 8 * (c + 1);
-        d.base = sb.alloc_region(4096 * 8 * (c + 1));
+        d.base = sb.alloc_region(elements * 8 * (c + 1));
         sb.submit_gather(d);
         if (c == 0)
           first = d;
       end
-      measure_egress($sformatf("gather_four_contexts_%0d_beat_elements_per_kcycle", beats), first, 1000, 2000,
-                     sb.expectation($sformatf("context_gather_rate_%0d", beats), ceiling * 99 / 100, 4001));
-      drain($sformatf("four gather contexts, %0d-beat packets", beats), 40000);
+      measure_egress(figure, first, 1000, 2000, sb.expectation(expected, ceiling * 99 / 100, 4001));
+      drain($sformatf("%s gather contexts, %0d-beat packets", turns_word(turns), beats), 40000);
     end
   endtask
 
   // Several scatter contexts interleave their packets on ingress at four elements a cycle
-  task automatic scatter_context_rates();
+  task automatic scatter_context_rates(int turns);
     Desc d;
     Desc scatters[4];
     IngBeat lists[int][$];
@@ -254,51 +271,62 @@
     int counts[$];
     int none[$];
     int payloads[3] = '{64, 4, 1};
+    int elements;
+    string expected;
 
-    // Four strided scatters, a packet from each context in turn
+    // Hold the total at 16,384 elements so that the scatters outlast the window
+    elements = (16384 / turns + 255) / 256 * 256;
+
+    // Strided scatters on contexts that every build has, a packet from each in turn
     foreach (payloads[k]) begin
       int beats;
       beats = payloads[k];
-      for (int c = 0; c < 4; c++) begin
-        d = sb.make_desc(1'b1, 1'b0, 3, 4 + c);
+      $display("BENCH progress: %0d scatter contexts in turn, %0d-beat packets, %0d elements each", turns, beats,
+               elements);
+      for (int c = 0; c < turns; c++) begin
+        d = sb.make_desc(1'b1, 1'b0, 3, (4 + c) % sb.num_contexts);
         d.opcode = c % 2;
-        d.count0 = 4096;
+        d.count0 = elements;
         d.stride0 = 8;
-        d.base = sb.alloc_region(4096 * 8);
+        d.base = sb.alloc_region(elements * 8);
         counts.delete();
-        for (int p = 0; p < 4096 / (4 * beats); p++)
+        for (int p = 0; p < elements / (4 * beats); p++)
           counts.push_back(4 * beats);
         beats_one.delete();
         sb.submit_scatter(d, counts, none, beats_one);
         lists[c] = beats_one;
         scatters[c] = d;
       end
-      interleave_packets(lists);
-      measure_window($sformatf("scatter_four_contexts_%0d_beat_elements_per_kcycle", beats), 1'b1, scatters[0], 200,
-                     2000, sb.expectation($sformatf("context_scatter_rate_%0d", beats), 3960, 4001));
-      drain($sformatf("four scatter contexts, %0d-beat packets", beats), 40000);
+      interleave_packets(lists, turns);
+      expected = (turns == 4) ? $sformatf("context_scatter_rate_%0d", beats)
+                              : $sformatf("context_scatter_rate_%0d_of_%0d", beats, turns);
+      measure_window($sformatf("scatter_%s_contexts_%0d_beat_elements_per_kcycle", turns_word(turns), beats), 1'b1,
+                     scatters[0], 200, 2000, sb.expectation(expected, 3960, 4001));
+      drain($sformatf("%s scatter contexts, %0d-beat packets", turns_word(turns), beats), 40000);
     end
   endtask
 
   task automatic test_gather_context_changes();
     rate_host(20, 128);
     power_up(40 * core_period_ns);
-    gather_context_rates();
+    gather_context_rates(4, '{64, 12, 4, 1});
+    gather_context_rates(2, '{64, 12, 4, 1});
     sb.check_memory("gather context changes");
   endtask
 
   task automatic test_scatter_context_changes();
     rate_host(20, 128);
     power_up(40 * core_period_ns);
-    scatter_context_rates();
+    for (int turns = 4; turns >= 2; turns--)
+      scatter_context_rates(turns);
     sb.check_memory("scatter context changes");
   endtask
 
   task automatic test_context_changes();
     rate_host(20, 128);
     power_up(40 * core_period_ns);
-    gather_context_rates();
-    scatter_context_rates();
+    gather_context_rates(4, '{64, 12, 4, 1});
+    scatter_context_rates(4);
     sb.check_memory("context changes");
   endtask
 
