@@ -94,10 +94,10 @@ the block's drop must be analysed again.
 The specification's limit on static drop is 2% of each rail (14 mV at
 0.70 V), and it is shared between the levels because their drops add. The
 block holds its own drop, from the M9 landing points down to the cells,
-within that 2%. The run 16 sign-off run, on the previous freeze at eight
-contexts, measured 1.13% on VDD and 0.83% on VSS at 77.2 mW, with the
-workload's activity (an estimate, since it includes the macro power); the
-frozen RTL has not yet been through the IR check on a routed layout. The package, the bumps and the
+within that 2%. The sign-off run of run 30 measured 1.06% on VDD and 1.25%
+on VSS at 79.4 mW with the workload's activity, and ``make report-ir`` on
+the same layout 1.02% and 1.10% at 78.7 mW. Both are estimates, since they
+include the macro power. The package, the bumps and the
 chip's grid above M9 must fit in what the chip's own budget leaves after the
 block's share.
 
@@ -112,8 +112,8 @@ block's share.
      - 1.5 mW each
    * - Macros in all
      - 17.5 mW
-   * - Whole block, run 16 sign-off run (previous freeze)
-     - 77.2 mW
+   * - Whole block, run 30 sign-off run
+     - 79.4 mW
 
 The macro figures are the specification's and replace what the fakeram
 Liberty files give.
@@ -295,11 +295,11 @@ own. Every figure that rests on them is an estimate:
 Open items
 ----------
 
-Run 23 (RTL 1e6d1bc, synthesis 964d7c4, flow eaaad4a) passes the sign-off
-command: its ``make signoff`` run gave ``SIGNOFF PASS`` with all 28 checks
-passing (``runs/signoff_run23.txt``); its figures are in
-``runs/signoff.csv`` and ``runs/routing.rst`` (*Run 23*). The project's own
-checks on the same layout pass but for the trunk share.
+Run 30 (RTL 91bac64, flow 5835340) passes the sign-off command: its run
+gave ``SIGNOFF PASS`` with 28 checks passing (``runs/signoff_run30.txt``),
+and its figures are in ``runs/signoff.csv`` and ``runs/routing.rst``
+(*Run 30*). The project's own checks on the same layout pass but for the
+trunk share.
 
 .. list-table::
    :header-rows: 1
@@ -307,40 +307,39 @@ checks on the same layout pass but for the trunk share.
    * - Item
      - State
    * - Every check of the sign-off command
-     - Pass on run 23's sign-off run (``SIGNOFF PASS``).
+     - Pass on run 30's sign-off run (``SIGNOFF PASS``).
    * - Slack
-     - Run 23: setup and hold met in every mode and corner (setup +4.9 ps
-       at SS ``func``, hold +0.5 ps at FF ``func``); the sign-off command's
+     - Run 30: setup and hold met in every mode and corner (setup +2.4 ps
+       at SS ``func``, hold +5.1 ps at FF ``func``); the sign-off command's
        slack check passes every item.
    * - Slew (``electrical``)
-     - Run 23: no pin over 100 ps; the sign-off command's electrical check
-       passes every item. The scan_mode net, which case analysis holds
-       constant, is repaired with the case analysis lifted.
+     - Run 30: no pin over 100 ps; the sign-off command's electrical check
+       passes every item.
    * - Clock slew and skew (project's clock check)
-     - Run 23, every mode and corner: slew 47.5 ps on ``core_clk`` and
-       43.0 ps on ``port_clk`` at SS (limit 60); skew 55.0 and 15.1 ps
+     - Run 30, every mode and corner: slew 53.1 ps on ``core_clk`` and
+       43.5 ps on ``port_clk`` at SS (limit 60); skew 53.0 and 18.3 ps
        (limit 80).
    * - Clock trunk layers (project's clock check)
-     - Open: 86.8% of the trunk wire on M6 and M7 in run 23 (limit 95%).
-       The flow after release 1.0 moves registers off trunk nets in the
-       tree stage, keeps the trunk rule on M6 and M7 only, and raises every
-       trunk guide to M6 and M7 before the detailed route. Run 25 built
-       with it reaches 92.7% on a route without violations. The rest is the
-       climb from each tree buffer's pin to the trunk, 0.46 um of M2 to M5
-       wire a pin (``runs/routing.rst``, *Run 25*).
+     - Open: 92.7% of the trunk wire on M6 and M7 in run 30 (limit 95%).
+       The flow moves registers off trunk nets in the tree stage, keeps the
+       trunk rule on M6 and M7 only, and raises every trunk guide to M6 and
+       M7 before the detailed route. The rest is the climb from each tree
+       buffer's pin to the trunk, 0.46 um of M2 to M5 wire a pin
+       (``runs/routing.rst``, *Run 25*).
+   * - Rates of several contexts in turn
+     - Open: a change of context costs each direction three idle core
+       cycles, so four gather contexts in turn keep 3,820 elements per
+       kcycle with 64-beat packets and four scatter contexts 1,000 with
+       1-beat packets (limit 3,960). A repair has been made in the RTL but
+       not laid out, and the block of run 30 does not have it.
    * - Hold margin for flat timing at the top
-     - Release 1.0 keeps 0.5 ps of hold at FF ``func``, not the 5 ps that
-       flat timing at a top can take (*closing traps of the sign-off
-       command*, asap7 at size); a top that times it flat should expect up
-       to about 5 ps less hold at the block's registers. The flow after it
-       pads hold to 15 ps on the global-route estimate, in two rounds, and
-       run 25 holds +6.0 ps at FF in ``func`` and ``shift`` and +10.2 ps in
-       ``func_bol`` and ``shift_bol``, on its extraction. Its worst
-       functional hold path is ``u_tracker.issue1_valid`` into the write
-       enable of ``u_tracker.u_meta.u_macro`` (+6.0 ps). The input path from
-       ``cmd_data[3]`` to ``u_cmd.beat_index[0]`` has no setup room for a
-       pad, and its hold is held by a leaf buffer in SLVT.
+     - Run 30 holds +5.1 ps at FF in ``func`` and +5.6 ps in ``shift``, and
+       +10.5 ps in ``func_bol`` and ``shift_bol``, on its extraction. A top
+       that times the block flat should expect up to about 5 ps less hold
+       at the block's registers (*closing traps of the sign-off command*,
+       asap7 at size), which uses up the margin in ``func``. The flow pads
+       hold to 15 ps on the global-route estimate, in two rounds.
    * - Block size
-     - 156,456 placed cells against the 50,000 of the specification's
+     - 157,176 placed cells (run 30) against the 50,000 of the specification's
        estimate; the plan's corrected size is about 155,000 placed
        (*Plan*, *Size and outline at RTL freeze*).

@@ -19,98 +19,105 @@ The RTL of this commit is the one frozen at 1e6d1bc with the repairs of
 seven faults found at the ports (completion counts, early and short ingress
 packets, the write fence, egress after a core reset, short gather packets
 and offset arrays that start inside a line), at commit 91bac64. The eighth
-fault, the cycles lost at each change of context, is not repaired (see
-*Open items*). The testbench holds a test of each fault, and the sign-off
-command's lock, design, bench, coverage and mutant checks pass on this RTL
-and bench.
+fault, the cycles lost at each change of context, is repaired on a branch
+that has not yet been laid out (see *Open items*). The testbench holds a
+test of each fault.
 
 Run 30 lays this RTL out with the flow of commit 5835340. It routes without
-violations, and its routed ECO met setup (+2.6 ps on core_clk, +10.9 ps on
-port_clk) and hold (+5.1 ps) at SS and FF on the extraction. On run 30,
-`make check-final`, `scan-sim` (16 chains, 21,617 flops) and `reset-sim`
-pass, and `make check-clocks` passes all but the trunk share: clock slew
-53.1 ps on core_clk and 43.5 ps on port_clk at SS (limit 60), skew 53.0 and
-18.3 ps (limit 80), and 92.7% of 10,137.2 um of trunk wire on M6 and M7
-(limit 95%). Of the sign-off command, the size, structure, equiv, rtl, lvs,
-gatesim and drc checks had passed on run 30 when its run was stopped with
-the session (`runs/signoff_run30_partial.txt`); the others, IR among them,
-were not judged, and `make report-timing` and the views were not run. The
-table below therefore still gives release 1.0 (run 23, RTL 1e6d1bc), which
-predates the repairs. The whole sign-off command has not been run on run
-30, so it is **not signed off**.
+violations, and its routed ECO met setup and hold at SS and FF on the
+extraction. The whole sign-off command on run 30 gave `SIGNOFF PASS` with
+28 checks passing (`runs/signoff_run30.txt`, figures in
+`runs/signoff.csv`). `make check-final`, `scan-sim` and `reset-sim` pass,
+`make check-views` reads every view back, and `make check-clocks` passes
+all but the trunk share, 92.7% of the clock trunk wire on M6 and M7 against
+at least 95%. The block therefore still misses two of the specification's
+targets, the trunk share and the rates of several contexts in turn, and is
+**not signed off** as a whole.
 
-Release 1.0 (commit aae3b59) is built from run 23 (RTL 1e6d1bc, synthesis
-964d7c4, flow eaaad4a). Its `make signoff` gave `SIGNOFF PASS` with all 28
-checks passing (`runs/signoff_run23.txt`), and `signoff run --release` on
-the same layout gave `SIGNOFF PASS` with 29 (`runs/signoff_release_run23.txt`).
-The block still misses the specification's clock trunk target. Only 86.8% of
-the clock trunk wire lies on M6 and M7 against at least 95%, as measured by
-`make check-clocks`. The specification accepts the block only when it signs
-off and meets that target, so the block is **not signed off** as a whole.
+The sign-off run judged the testbench of commit e0d67fd. Two tests have
+since been made robust to a shift of a few cycles in the RTL's timing, and
+the context-change tests widened, so `make bench-16`, `bench-wrong` and
+the sign-off command's function checks were run again on this commit (see
+*Open items*).
 
 ## Targets and measured results
 
-Each figure below is from the release run, run 23, unless its row names
-another run. Paths through the SRAM macros, power and IR drop rest on the
-fakeram views, which are a single typical abstract, so those figures are
-estimates.
+Each figure below is from run 30 (RTL 91bac64, flow 5835340). Paths
+through the SRAM macros, power and IR drop rest on the fakeram views,
+which are a single typical abstract, so those figures are estimates.
 
-| Target | Specification's limit | Measured | Run, commit, from |
+| Target | Specification's limit | Measured | From |
 |---|---|---|---|
-| Clocks | core_clk 1.1 GHz, port_clk 1.2 GHz asynchronous to it, scan shift 200 MHz | 909 ps, 833 ps and 5 ns in every mode's SDC, sdc check passes | 23, eaaad4a, signoff |
-| Uncertainty | 30 ps setup, 10 ps hold | 30 ps and 10 ps on both clocks in every mode | 23, eaaad4a, signoff |
-| Clock skew | 80 ps in each domain | 55.0 ps core_clk, 15.1 ps port_clk | 23, eaaad4a, check-clocks |
-| Clock slew | 60 ps | 47.5 ps core_clk, 43.0 ps port_clk, no pin over in any mode or corner | 23, eaaad4a, check-clocks |
-| Data slew | 100 ps | no pin over (electrical check) | 23, eaaad4a, signoff |
-| Setup, every mode at SS, TT and FF | not negative | worst +4.9 ps (SS func), +47.1 ps (SS func_bol) | 23, eaaad4a, report-timing |
-| Hold, every mode at SS, TT and FF, at FF with and without the aging derate | not negative | worst +0.5 ps (FF func), +7.3 ps (FF func_bol), +3.1 ps (FF shift) | 23, eaaad4a, report-timing |
-| Host lanes, south edge | 360 ps | on the south edge, port slack +10.3 ps setup, +7.3 ps hold | 23, eaaad4a, report-timing, check-final |
-| Command and ingress, west edge | 450 ps | on the west edge, port slack +9.9 ps setup, +7.2 ps hold | 23, eaaad4a, report-timing, check-final |
-| Egress, east edge | 400 ps of port_clk | on the east edge, port slack +26.6 ps setup, +14.0 ps hold | 23, eaaad4a, report-timing, check-final |
-| Modes and scan | functional and scan shift, full scan, clock gating | four modes timed, 16 chains with 21,260 flops | 23, eaaad4a, report-timing, scan-sim |
-| Scan shift simulation | every chain shifts | pass, 2,404 bits checked at scan_out | 23, eaaad4a, scan-sim |
-| Four-state reset simulation | no control output unknown after reset | pass, control outputs known from edge 5 | 23, eaaad4a, reset-sim |
-| Outline | 2:1 at 52% starting utilization, die at most 44,748 um2 | die 298.08 x 150.12 um (44,748 um2) | 23, RTL 1e6d1bc, signoff |
-| Keep-out | 20 x 20 um, north-east corner | in place | 23, eaaad4a, check-final |
-| Routing layers | signals on M1 to M7, power on M8 and M9 | no signal wire above M7 | 23, eaaad4a, check-final |
-| Static IR drop | 2% a rail (2 mW a 64x256 macro, 1.5 mW another) | pass on VDD and VSS, no figure kept. Run 21 read 1.06% and 1.24% (estimate) | 23, eaaad4a, signoff. 21, b652add |
-| SLVT share | at most 35% of cells | 4.0% of 158,872 cells | 23, eaaad4a, check-final |
-| Clock trunk wire on M6 and M7 | at least 95% | **86.8%** of 9,823.7 um, missed. 92.7% in run 25 (d57590b), the present flow, on a route without violations and not yet through the sign-off command. 93.2% in run 26, a trial of larger leaf clusters that was left out. 92.9% in run 24 (721f164), a trial trunk stage that left 151 router violations and is no longer in the flow | 23, eaaad4a, check-clocks |
-| Gather (`bench_gather_elements_per_kcycle`) | at least 3,960 | 4,000 | 23, RTL 1e6d1bc, signoff |
-| Scatter (`bench_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | 23, RTL 1e6d1bc, signoff |
-| Indexed gather (`bench_indexed_gather_elements_per_kcycle`) | at least 3,960 | 4,000 | 23, RTL 1e6d1bc, signoff |
-| Indexed gather beside an open, idle indexed scatter (`bench_indexed_gather_open_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | 23, RTL 1e6d1bc, signoff |
-| Coverage | 90% of lines and branches | pass | 23, RTL 1e6d1bc, signoff |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 23, RTL 1e6d1bc, signoff |
-| Cells | about 50,000 placed, corrected in the plan to about 127,000 synthesized and 155,000 placed | 126,073 synthesized, 156,302 placed, 163,984 routed | 23, synthesis 964d7c4, eaaad4a |
-| Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks, 29 with `--release` | 23, eaaad4a, signoff |
+| Clocks | core_clk 1.1 GHz, port_clk 1.2 GHz asynchronous to it, scan shift 200 MHz | 909 ps, 833 ps and 5 ns in every mode's SDC, sdc check passes | signoff |
+| Uncertainty | 30 ps setup, 10 ps hold | 30 ps and 10 ps on both clocks in every mode | signoff |
+| Clock skew | 80 ps in each domain | 53.0 ps core_clk, 18.3 ps port_clk (SS) | check-clocks |
+| Clock slew | 60 ps | 53.1 ps core_clk, 43.5 ps port_clk (SS), no pin over in any mode or corner | check-clocks |
+| Data slew | 100 ps | no pin over (electrical check) | signoff |
+| Setup, every mode at SS, TT and FF | not negative | worst +2.4 ps (SS func), +40.1 ps (SS func_bol) | report-timing |
+| Hold, every mode at SS, TT and FF | not negative | worst +5.1 ps (FF func), +10.5 ps (FF func_bol), +5.6 ps (FF shift) | report-timing |
+| Host lanes, south edge | 360 ps | on the south edge, port slack +15.9 ps setup, +8.4 ps hold | report-timing, check-final |
+| Command and ingress, west edge | 450 ps | on the west edge, port slack +10.8 ps setup, +10.3 ps hold | report-timing, check-final |
+| Egress, east edge | 400 ps of port_clk | on the east edge, port slack +6.0 ps setup, +17.4 ps hold | report-timing, check-final |
+| Modes and scan | functional and scan shift, full scan, clock gating | four modes timed, 16 chains with 21,617 flops | report-timing, scan-sim |
+| Scan shift simulation | every chain shifts | pass, 2,431 bits checked at scan_out | scan-sim |
+| Four-state reset simulation | no control output unknown after reset | pass, control outputs known from edge 5 | reset-sim |
+| Outline | 2:1 at 52% starting utilization, die at most 44,748 um2 | die 298.08 x 150.12 um (44,748 um2) | signoff |
+| Keep-out | 20 x 20 um, north-east corner | in place | check-final |
+| Routing layers | signals on M1 to M7, power on M8 and M9 | no signal wire above M7 | check-final |
+| Static IR drop | 2% a rail (2 mW a 64x256 macro, 1.5 mW another) | 1.06% VDD, 1.25% VSS at 79.4 mW (estimate); `make report-ir` reads 1.02% and 1.10% at 78.7 mW | signoff, report-ir |
+| SLVT share | at most 35% of cells | 3.5% of 168,925 cells | check-final |
+| Clock trunk wire on M6 and M7 | at least 95% | **92.7%** of 10,137.2 um, missed | check-clocks |
+| Gather (`bench_gather_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
+| Scatter (`bench_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
+| Indexed gather (`bench_indexed_gather_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
+| Indexed gather beside an open, idle indexed scatter (`bench_indexed_gather_open_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
+| Several contexts in turn | 3,960, and the header-beat limits for short gather packets | **missed**: gather 3,820 with 64-beat packets, scatter 1,000 with 1-beat packets (see *Open items*) | bench-misses |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | signoff |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | signoff |
+| Cells | about 50,000 placed, corrected in the plan to about 127,000 synthesized and 155,000 placed | 126,630 synthesized, 157,176 placed, 174,037 routed | signoff, runs.csv |
+| Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | signoff |
 
 Throughput is in elements per kcycle. In the last column, signoff means the
-sign-off run of `make signoff` (`runs/signoff_run23.txt`), and the other
-names are make targets on the routed block.
-
-Run 23's sign-off judged the limits of the release, with a die of at most
-47,370 um2 and the gather and scatter goals alone. Its recorded figures
-(`runs/signoff.csv`) also meet the present limits. The history of the runs
-is kept in `runs/runs.csv` and the records in `runs/`, chiefly
-`runs/routing.rst`.
+sign-off run of run 30 (`runs/signoff_run30.txt`), and the other names are
+make targets on the routed block, with excerpts in `runs/`
+(`routed_timing.txt`, `routed_clocks.txt`, `routed_ir.txt`). The history
+of the runs is kept in `runs/runs.csv` and the records in `runs/`, chiefly
+`runs/routing.rst`. Release 1.0 (run 23, RTL 1e6d1bc) predates the port
+fault repairs; its figures are in `runs/signoff_run23.txt`.
 
 ## Open items
 
-**Rates of several contexts in turn.** Each direction has one walker, and a
-change of context leaves it idle for three core cycles. Four gather
-contexts in turn keep 3,820, 3,202, 2,284 and 800 elements per kcycle with
-64-, 12-, 4- and 1-beat packets, and four scatter contexts in turn 3,826,
-2,286 and 1,000 with 64-, 4- and 1-beat packets, against 3,960 and the
-header-beat limits. `make bench-misses` runs these cases and fails on them.
-They are kept out of the sign-off bench, which therefore does not judge
-them, and they stand in `signoff/pending`. A standby gather walker, loaded
-while the current packet runs, reached every gather rate on RTL but added
-8,569 cells and left -138.1 ps at placement (run 28), and was left out.
-Taking a scatter group in the cycle after its walker fetch leaves two idle
-cycles (3,880, 2,666 and 1,334) and was not laid out. A scatter with no idle
-cycle at 1-beat packets needs the next context's walker state a cycle ahead
-of the ingress buffer's head, which the two-beat buffer cannot give.
+**Rates of several contexts in turn.** In the RTL of this commit each
+direction has one walker, and a change of context leaves it idle for three
+core cycles. Four gather contexts in turn keep 3,820, 3,202, 2,284 and 800
+elements per kcycle with 64-, 12-, 4- and 1-beat packets, and four scatter
+contexts in turn 3,826, 2,286 and 1,000 with 64-, 4- and 1-beat packets,
+against 3,960 and the header-beat limits (3,456 and 1,980 for 4- and 1-beat
+gather packets). Two and three contexts in turn give about the same figures.
+`make bench-misses` runs these cases and fails on them. They are kept out
+of the sign-off bench, which therefore does not judge them, and they stand
+in `signoff/pending`.
+
+The repair is on branch `fix-ctx-both` (commit ef62e6a), which has not
+been laid out and is not in this commit:
+
+- Gather: a standby register set is fetched from the context table while
+  the current packet runs and copied into the walker at the change, in two
+  steps, so that the address stages still read plain registers.
+- Scatter: a port stage ahead of the ingress buffer settles each packet's
+  count, the walker switches context on the edge after the last grant and
+  reads the new context's state from the table, where the step sums are
+  now formed once for each descriptor.
+
+On that branch `make bench-16` passes all 12 runs and `make bench-misses`
+passes with the tests of run 30's bench (gather 4,002, 4,000, 3,492 and
+2,000, scatter 4,000 at every packet length). With the widened tests of
+this commit one case still fails: two gather contexts in turn with 1-beat
+packets give 1,334 against 1,980, because a context that comes back after
+one packet is fetched again only once its save and its last cursor have
+been written. Synthesis gives 133,893 cells (+6,930), and placement
+(run 34) read -1.6 ps of setup, against -52.2 ps for run 27 at the same
+stage (`runs/routing.rst`, *Run 34*).
 
 **Clock trunk share.** Run 23's layout showed three causes of trunk wire
 below M6: one register (`u_iter.g_walker[1].sign`) on a trunk net, which
@@ -126,23 +133,21 @@ ahead of the detailed route:
 
 Run 25, built with these changes from an empty build folder (flow
 d57590b), has all of its trunk guides on M6 and M7 at global route and
-92.7% of its routed trunk wire, on a route without violations. That is
-still under 95%. What is left is the climb at each of 1,426 buffer pins,
-0.46 um of M2 to M5 wire a pin, where the router makes the step to the
-trunk's track on M3 to M5 (`runs/routing.rst`, *Run 25*). Run 25 has not
-been through the whole sign-off command; its slack, electrical and corner
-checks pass (`signoff run --only slack,electrical,corners`). A trial with
-larger leaf clusters and tree buffers kept clear of the power straps (run
-26) reached 93.2% and was left out, since its clock slew came within 1 ps of
-the limit on the estimate and its setup within 0.1 ps.
+92.7% of its routed trunk wire, and run 30 has 92.7% of 10,137.2 um. That
+is still under 95%. What is left is the climb at each of about 1,400
+buffer pins, 0.46 um of M2 to M5 wire a pin, where the router makes the
+step to the trunk's track on M3 to M5 (`runs/routing.rst`, *Run 25*). A
+trial with larger leaf clusters and tree buffers kept clear of the power
+straps (run 26) reached 93.2% and was left out, since its clock slew came
+within 1 ps of the limit on the estimate and its setup within 0.1 ps.
 
-**Hold margin for flat timing at the top level.** Release 1.0 holds
-+0.5 ps at FF func, but a top level that times the block flat can see up
-to about 5 ps less hold at its registers (integration notes). The flow now
-pads hold to 15 ps on the global-route estimate in two rounds, and the
-routed ECO swaps a register's leaf buffer where no pad fits. Run 25 holds
-+6.0 ps at FF in func and shift and +10.2 ps in func_bol and shift_bol, on
-its extraction (`runs/routed_timing.txt`).
+**Hold margin for flat timing at the top level.** Run 30 holds +5.1 ps
+at FF in func and +5.6 ps in shift, and +10.5 ps in func_bol and shift_bol,
+on its extraction (`runs/routed_timing.txt`). A top level that times the
+block flat can see up to about 5 ps less hold at its registers
+(integration notes), so the margin in func is about used up. The flow pads
+hold to 15 ps on the global-route estimate in two rounds, and the routed
+ECO swaps a register's leaf buffer where no pad fits.
 
 ## Machine and run time
 
@@ -165,7 +170,9 @@ unless `GSE_ROUTE_SWAP=1` is set. For example:
     GSE_ROUTE_SWAP=1 make signoff
 
 The stages of run 25 took about 1 h 45 min from an empty build folder to the
-routed block with its ECO, and the sign-off run of run 23 took 2 h 53 min.
+routed block with its ECO. The sign-off run of run 23 took 2 h 53 min, and
+that of run 30 4 h 15 min at `-j 12` on a machine shared with other runs,
+most of it in four timing audits of about 35 minutes each, one at a time.
 
 ## Repeatability
 
@@ -192,7 +199,7 @@ stages had been built in separate steps.
 ## Using the repository
 
 You need the tools below on the path. `signoff` is the project's sign-off
-command (version 1.6d in run 23), and only its `SIGNOFF PASS` counts.
+command (version 1.6d in runs 23 and 30), and only its `SIGNOFF PASS` counts.
 
 | Tool | Used for |
 |---|---|
@@ -249,9 +256,15 @@ into `runs/`.
 
 ## Release
 
-Release 1.0 is commit aae3b59, with the figures of run 23 above. It passes
-the sign-off command and misses the trunk target, so it is not signed off as
-a whole. Its `make signoff` ran with `ECO_SWAPS_ONLY=1`, which changed
-nothing because the swaps closed every miss. Later commits change the tree
-and global-route stages, so they build a different layout. Release 1.1 has
-not been made yet.
+Release 1.0 is commit aae3b59, with the figures of run 23. It passes the
+sign-off command and misses the trunk target, so it is not signed off as a
+whole. Its `make signoff` ran with `ECO_SWAPS_ONLY=1`, which changed
+nothing because the swaps closed every miss.
+
+No release has been made since. Run 30's sign-off run above is the present
+state of the block (RTL 91bac64, flow 5835340). It ran on a build folder
+whose stages were built in separate steps, with the placement and tree
+stages of run 27, which had the same inputs, and not from an empty folder.
+`signoff run --release` has not been run on it, since the trunk target and
+the rates of several contexts are open. The routed ECO is a stage of the
+flow, so no separate ECO script or metal-change patch is kept.
