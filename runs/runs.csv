@@ -81,3 +81,4 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 30,RTL 91bac64 (flow 5835340),routed and extracted: check-final (SLVT 3.5%) scan-sim and reset-sim pass; check-clocks: slew 53.1/43.5 ps and skew 53.0/18.3 ps at SS; trunks 92.7% on M6 and M7; sign-off command in part (size structure equiv rtl lvs gatesim drc pass; stopped with the session),2.6,10.9,0.0,5.1,,0,,174037,,signoff_run30_partial.txt
 31,RTL 91bac64 with the gather standby copied into the walker (trial; not kept),placement: 128154 cells synthesized; worst path in the iterator -39.4 ps; not taken further,-73.5,-5.6,-2097.3,24.4,,,20076.3,158040,27,routing.rst
 32,RTL 91bac64 with the scatter context switch (trial; not kept),placement: 132646 cells synthesized; port stage settle to the take count at -108.0 ps; not taken further,-108.0,2.7,-1332.1,23.3,,,20923.1,164136,26,routing.rst
+34,RTL of branch fix-ctx-both ef62e6a (both halves of the context-change repair; 8 threads; empty build folder),synthesis (133893 cells) and placement,-1.6,1.3,-9.1,24.1,,,21174.9,165551,,routing.rst
