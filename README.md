@@ -36,9 +36,10 @@ targets, the trunk share and the rates of several contexts in turn, and is
 
 The sign-off run judged the testbench of commit e0d67fd. Two tests have
 since been made robust to a shift of a few cycles in the RTL's timing, and
-the context-change tests widened, so `make bench-16`, `bench-wrong` and
-the sign-off command's function checks were run again on this commit (see
-*Open items*).
+the context-change tests widened. On that testbench `make bench-16` and
+`bench-wrong` pass, and the sign-off command's lock, design, bench,
+coverage and mutant checks pass again with the same four surviving mutants
+(`runs/signoff_function_4b14dc8.txt`).
 
 ## Targets and measured results
 
