@@ -233,9 +233,25 @@ module gse #(
     wire [15:0]  fetch_count1;
     wire [15:0]  fetch_position0;
     wire [15:0]  fetch_position1;
-    wire [47:0]  fetch_left;
     wire [63:0]  fetch_cursor;
     wire [191:0] fetch_vectors;
+    wire [3:0]   switch_context;
+    wire         switch_indexed;
+    wire [1:0]   switch_size;
+    wire [3:0]   switch_opcode;
+    wire [2:0]   switch_scale;
+    wire         switch_wide;
+    wire         switch_signed;
+    wire [15:0]  switch_count0;
+    wire [15:0]  switch_count1;
+    wire [15:0]  switch_position0;
+    wire [15:0]  switch_position1;
+    wire [3:0]   steps_context;
+    wire [383:0] steps_vectors;
+    wire [31:0]  steps_cursor_low;
+    wire [3:0]   start_high_context;
+    wire [31:0]  start_cursor_high;
+    wire [4*NUM_CONTEXTS-1:0] scatter_mode;
     wire [3:0]   header_context;
     wire [47:0]  header_left;
     wire [15:0]  header_number;
@@ -252,7 +268,6 @@ module gse #(
     wire [7:0]   save_context;
     wire [31:0]  save_position0;
     wire [31:0]  save_position1;
-    wire [47:0]  save_left;
     wire         cursor_low_valid;
     wire [3:0]   cursor_low_context;
     wire [31:0]  cursor_low_data;
@@ -299,7 +314,6 @@ module gse #(
         .save_context        (save_context),
         .save_position0      (save_position0),
         .save_position1      (save_position1),
-        .save_left           (save_left),
         .cursor_low_valid    (cursor_low_valid),
         .cursor_low_context  (cursor_low_context),
         .cursor_low_data     (cursor_low_data),
@@ -322,9 +336,24 @@ module gse #(
         .fetch_count1        (fetch_count1),
         .fetch_position0     (fetch_position0),
         .fetch_position1     (fetch_position1),
-        .fetch_left          (fetch_left),
         .fetch_cursor        (fetch_cursor),
         .fetch_vectors       (fetch_vectors),
+        .switch_context      (switch_context),
+        .switch_indexed      (switch_indexed),
+        .switch_size         (switch_size),
+        .switch_opcode       (switch_opcode),
+        .switch_scale        (switch_scale),
+        .switch_wide         (switch_wide),
+        .switch_signed       (switch_signed),
+        .switch_count0       (switch_count0),
+        .switch_count1       (switch_count1),
+        .switch_position0    (switch_position0),
+        .switch_position1    (switch_position1),
+        .steps_context       (steps_context),
+        .steps_vectors       (steps_vectors),
+        .steps_cursor_low    (steps_cursor_low),
+        .start_high_context  (start_high_context),
+        .start_cursor_high   (start_cursor_high),
         .header_context      (header_context),
         .header_left         (header_left),
         .header_number       (header_number),
@@ -337,6 +366,7 @@ module gse #(
         .scatter_active      (scatter_active),
         .scatter_fence       (scatter_fence),
         .fence_wait          (fence_wait),
+        .scatter_mode        (scatter_mode),
         .id_all              (id_all)
     );
 
@@ -372,10 +402,9 @@ module gse #(
     wire [2:0]   take_count;
     wire         take_desc_last;
     wire         gather_can;
-    wire         scatter_fetch;
     wire         gather_fetch;
-    wire [3:0]   scatter_target;
-    wire [47:0]  scatter_left;
+    wire         next_valid;
+    wire [3:0]   next_context;
     wire         wr_valid;
     wire [255:0] wr_addr;
     wire [3:0]   wr_lanes;
@@ -432,9 +461,24 @@ module gse #(
         .fetch_count1        (fetch_count1),
         .fetch_position0     (fetch_position0),
         .fetch_position1     (fetch_position1),
-        .fetch_left          (fetch_left),
         .fetch_cursor        (fetch_cursor),
         .fetch_vectors       (fetch_vectors),
+        .switch_context      (switch_context),
+        .switch_indexed      (switch_indexed),
+        .switch_size         (switch_size),
+        .switch_opcode       (switch_opcode),
+        .switch_scale        (switch_scale),
+        .switch_wide         (switch_wide),
+        .switch_signed       (switch_signed),
+        .switch_count0       (switch_count0),
+        .switch_count1       (switch_count1),
+        .switch_position0    (switch_position0),
+        .switch_position1    (switch_position1),
+        .steps_context       (steps_context),
+        .steps_vectors       (steps_vectors),
+        .steps_cursor_low    (steps_cursor_low),
+        .start_high_context  (start_high_context),
+        .start_cursor_high   (start_cursor_high),
         .header_context      (header_context),
         .header_left         (header_left),
         .header_number       (header_number),
@@ -451,7 +495,6 @@ module gse #(
         .save_context        (save_context),
         .save_position0      (save_position0),
         .save_position1      (save_position1),
-        .save_left           (save_left),
         .cursor_low_valid    (cursor_low_valid),
         .cursor_low_context  (cursor_low_context),
         .cursor_low_data     (cursor_low_data),
@@ -487,14 +530,13 @@ module gse #(
         .iss_desc_last       (iss_desc_last),
         .offer_valid         (offer_valid),
         .offer_context       (offer_context),
+        .next_valid          (next_valid),
+        .next_context        (next_context),
         .take_valid          (take_valid),
         .take_count          (take_count),
         .take_desc_last      (take_desc_last),
         .gather_can          (gather_can),
-        .scatter_fetch       (scatter_fetch),
         .gather_fetch        (gather_fetch),
-        .scatter_target      (scatter_target),
-        .scatter_left        (scatter_left),
         .wr_valid            (wr_valid),
         .wr_addr             (wr_addr),
         .wr_lanes            (wr_lanes),
@@ -837,13 +879,12 @@ module gse #(
         .fence_credits     (fence_credits),
         .fence_met         (fence_met),
         .gather_can        (gather_can),
-        .scatter_fetch     (scatter_fetch),
         .gather_fetch      (gather_fetch),
-        .scatter_target    (scatter_target),
-        .served_indexed    (served_valid[1]),
-        .served_size       (served_size[3:2]),
-        .served_wide       (served_wide[1]),
-        .scatter_left      (scatter_left),
+        .scatter_mode      (scatter_mode),
+        .load_valid        (load_valid),
+        .load_context      (load_context),
+        .load_scatter      (load_scatter),
+        .load_left         (load_left),
         .ring_running      (ring_running[1]),
         .ring_all_read     (ring_all_read[1]),
         .ring_start_entry  (ring_start_entry[5:3]),
@@ -854,6 +895,8 @@ module gse #(
         .index_demand      (scatter_index_demand),
         .offer_valid       (offer_valid),
         .offer_context     (offer_context),
+        .next_valid        (next_valid),
+        .next_context      (next_context),
         .take_valid        (take_valid),
         .take_count        (take_count),
         .take_desc_last    (take_desc_last),

@@ -14,6 +14,7 @@ module gse_addr_gen #(
     input  wire [3:0]               enter_context,
     input  wire [5:0]               enter_count,
     input  wire                     enter_reload,
+    input  wire                     enter_last,
     input  wire [15:0]              enter_type,
     input  wire [CONTROL_WIDTH-1:0] enter_control,
 
@@ -46,6 +47,10 @@ module gse_addr_gen #(
     // group's steps. Every sum is split into 32-bit halves, the high half one stage behind the low half.
     // The walker registers are read in stage 1: a walker is refetched at the earliest in the cycle after
     // a grant, so they still hold the group's context then.
+    // Scatter groups of several contexts interleave, so direction 1 picks its start cursor by context: the
+    // result of the group one stage ahead, the running cursor when the last scatter group to pass it was
+    // of the same context, or else the start cursor, whose low half is read for the context in the grant
+    // cycle and whose high half in stage 1.
 
     genvar k;
 
@@ -98,6 +103,8 @@ module gse_addr_gen #(
     reg                     s0_direction;
     reg [3:0]               s0_context;
     reg                     s0_reload;
+    reg                     s0_last;
+    reg                     s0_follow;
     reg [5:0]               s0_select0;
     reg [11:0]              s0_select01;
     reg [5:0]               s0_select2;
@@ -130,6 +137,21 @@ module gse_addr_gen #(
         end
     endgenerate
 
+    // Find where a scatter group's start cursor is. The running cursor holds the last scatter group
+    // to leave stage 1, tagged with its context and cleared by the last group of a descriptor.
+    reg  [3:0]  scatter_tag;
+    reg         scatter_tag_valid;
+    reg         s1_valid;
+    reg         s1_direction;
+    reg  [3:0]  s1_context;
+    reg         s1_last;
+    wire        tag_moves = s1_valid & s1_direction;
+    wire [3:0]  tag_next = tag_moves ? s1_context : scatter_tag;
+    wire        tag_next_valid = tag_moves ? ~s1_last : scatter_tag_valid;
+    wire        scatter_follow = s0_valid & s0_direction & ~s0_last & (s0_context == enter_context);
+    wire        scatter_tagged = tag_next_valid & (tag_next == enter_context);
+    wire        scatter_start = ~scatter_follow & ~scatter_tagged;
+
     always @(posedge clk) begin
         if (reset)
             s0_valid <= 1'b0;
@@ -138,9 +160,21 @@ module gse_addr_gen #(
     end
 
     always @(posedge clk) begin
+        if (reset) begin
+            scatter_tag <= 4'd0;
+            scatter_tag_valid <= 1'b0;
+        end else begin
+            scatter_tag <= tag_next;
+            scatter_tag_valid <= tag_next_valid;
+        end
+    end
+
+    always @(posedge clk) begin
         s0_direction <= enter_direction;
         s0_context <= enter_context;
-        s0_reload <= enter_reload;
+        s0_reload <= enter_direction ? scatter_start : enter_reload;
+        s0_last <= enter_last;
+        s0_follow <= scatter_follow;
         s0_select0 <= select0[enter_direction];
         s0_select01 <= select01[enter_direction];
         s0_select2 <= select2[enter_direction];
@@ -197,11 +231,8 @@ module gse_addr_gen #(
     wire [32:0] prefix3_low = {1'b0, pair01[31:0]} + {1'b0, step2[31:0]};
     wire [32:0] advance_low = {1'b0, advance_x[31:0]} + {1'b0, advance_y[31:0]};
 
-    reg                     s1_valid;
-    reg                     s1_direction;
-    reg [3:0]               s1_context;
-
     reg                     s1_reload;
+    reg                     s1_follow;
     reg [31:0]              s1_cursor_high;
     reg [31:0]              s1_offset1_low;
     reg [31:0]              s1_offset2_low;
@@ -228,7 +259,7 @@ module gse_addr_gen #(
     // stage ahead when it has the same direction, else the direction's running cursor
     reg  [31:0] cursor_low [0:1];
     wire [31:0] next_low;
-    wire        follow_low = s1_valid & (s1_direction == s0_direction);
+    wire        follow_low = s0_direction ? s0_follow : (s1_valid & ~s1_direction);
     wire [63:0] start = s0_direction ? start1 : start0;
 
     always @(posedge clk) begin
@@ -243,8 +274,10 @@ module gse_addr_gen #(
     always @(posedge clk) begin
         s1_direction <= s0_direction;
         s1_context <= s0_context;
+        s1_last <= s0_last;
 
         s1_reload <= s0_reload;
+        s1_follow <= s0_follow;
         s1_cursor_high <= start[63:32];
         s1_offset1_low <= step0[31:0];
         s1_offset2_low <= pair01[31:0];
@@ -311,10 +344,12 @@ module gse_addr_gen #(
     // Pick the high half of the start cursor in the same way, one stage later
     reg  [31:0] cursor_high [0:1];
     wire [31:0] next_high;
-    wire        follow_high = s2_valid & (s2_direction == s1_direction);
+    wire        follow_high = s1_direction ? s1_follow : (s2_valid & ~s2_direction);
 
     always @(posedge clk) begin
-        if (s1_reload)
+        if (s1_reload & s1_direction)
+            s2_base_high <= start1[63:32];
+        else if (s1_reload)
             s2_base_high <= s1_cursor_high;
         else if (follow_high)
             s2_base_high <= next_high;

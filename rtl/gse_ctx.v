@@ -45,7 +45,6 @@ module gse_ctx #(
     input  wire [7:0]                save_context,
     input  wire [31:0]               save_position0,
     input  wire [31:0]               save_position1,
-    input  wire [47:0]               save_left,
 
     // Address cursor write-back
     input  wire                      cursor_low_valid,
@@ -74,9 +73,26 @@ module gse_ctx #(
     output wire [15:0]               fetch_count1,
     output wire [15:0]               fetch_position0,
     output wire [15:0]               fetch_position1,
-    output wire [47:0]               fetch_left,
     output wire [63:0]               fetch_cursor,
     output wire [191:0]              fetch_vectors,
+
+    // Scatter walker switch, step reads and start cursor halves
+    input  wire [3:0]                switch_context,
+    output wire                      switch_indexed,
+    output wire [1:0]                switch_size,
+    output wire [3:0]                switch_opcode,
+    output wire [2:0]                switch_scale,
+    output wire                      switch_wide,
+    output wire                      switch_signed,
+    output wire [15:0]               switch_count0,
+    output wire [15:0]               switch_count1,
+    output wire [15:0]               switch_position0,
+    output wire [15:0]               switch_position1,
+    input  wire [3:0]                steps_context,
+    output wire [383:0]              steps_vectors,
+    output wire [31:0]               steps_cursor_low,
+    input  wire [3:0]                start_high_context,
+    output wire [31:0]               start_cursor_high,
 
     // Packet header fields
     input  wire [3:0]                header_context,
@@ -93,6 +109,7 @@ module gse_ctx #(
     output wire [NUM_CONTEXTS-1:0]   scatter_active,
     output wire [NUM_CONTEXTS-1:0]   scatter_fence,
     output wire [NUM_CONTEXTS-1:0]   fence_wait,
+    output wire [4*NUM_CONTEXTS-1:0] scatter_mode,
     output wire [16*NUM_CONTEXTS-1:0] id_all
 );
 
@@ -120,8 +137,53 @@ module gse_ctx #(
     wire [16*NUM_CONTEXTS-1:0]  number_all;
     wire [64*NUM_CONTEXTS-1:0]  cursor_all;
     wire [192*NUM_CONTEXTS-1:0] vectors_all;
+    wire [192*NUM_CONTEXTS-1:0] sums_all;
     wire [64*NUM_CONTEXTS-1:0]  route_all;
     wire [NUM_CONTEXTS-1:0]     fits_all;
+
+    // Add the step pairs of a strided descriptor once, as its fields are written, so that a scatter walker
+    // can take them with the steps at any change of context. The row and plane wrap steps are written
+    // before stride0. The low halves are added in the cycle after the stride0 write and the high halves
+    // one cycle later, and the context is activated after that.
+    reg  [63:0]  row_step;
+    reg  [63:0]  plane_step;
+    reg  [63:0]  first_step;
+    reg  [3:0]   sum_context;
+    reg  [1:0]   sum_phase;
+    reg  [2:0]   sum_carry;
+    reg  [95:0]  sum_low;
+    wire         step_write = field_valid & (field_select == 3'd1);
+    wire [32:0]  low01 = {1'b0, first_step[31:0]} + {1'b0, row_step[31:0]};
+    wire [32:0]  low02 = {1'b0, first_step[31:0]} + {1'b0, plane_step[31:0]};
+    wire [32:0]  low12 = {1'b0, row_step[31:0]} + {1'b0, plane_step[31:0]};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0]  high01 = {first_step[63:32], 1'b1} + {row_step[63:32], sum_carry[0]};
+    wire [32:0]  high02 = {first_step[63:32], 1'b1} + {plane_step[63:32], sum_carry[1]};
+    wire [32:0]  high12 = {row_step[63:32], 1'b1} + {plane_step[63:32], sum_carry[2]};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [191:0] sums_new = {high12[32:1], sum_low[95:64], high02[32:1], sum_low[63:32], high01[32:1], sum_low[31:0]};
+
+    always @(posedge clk) begin
+        if (reset)
+            sum_phase <= 2'b00;
+        else
+            sum_phase <= {sum_phase[0], step_write};
+    end
+
+    always @(posedge clk) begin
+        if (field_valid & (field_select == 3'd2))
+            row_step <= field_data;
+        if (field_valid & (field_select == 3'd3))
+            plane_step <= field_data;
+        if (step_write) begin
+            first_step <= field_data;
+            sum_context <= field_context;
+        end
+        if (sum_phase[0]) begin
+            sum_low <= {low12[31:0], low02[31:0], low01[31:0]};
+            sum_carry <= {low12[32], low02[32], low01[32]};
+        end
+    end
 
     generate
         for (c = 0; c < NUM_CONTEXTS; c = c + 1) begin : g_context
@@ -251,8 +313,6 @@ module gse_ctx #(
                     left <= prepare_left;
                     number <= prepare_number;
                     prepared <= prepare_done;
-                end else if (scatter_save_hit) begin
-                    left <= save_left;
                 end
             end
 
@@ -277,6 +337,21 @@ module gse_ctx #(
             always @(posedge gated_clk[6])
                 route <= field_data;
 
+            // Keep the step pair sums
+            wire        sums_clk;
+            reg [191:0] sums;
+
+            gse_icg u_sums_icg (
+                .clk         (clk),
+                .enable      (sum_phase[1] & (sum_context == c)),
+                .test_enable (scan_en),
+                .reset       (reset),
+                .gated_clk   (sums_clk)
+            );
+
+            always @(posedge sums_clk)
+                sums <= sums_new;
+
             // Compare the elements left with one full packet beside the count, so that the iterator reads the result
             // through the header select and sizes a packet from registers
             wire [11:0] packet_elements = {max_payload, 5'd0} >> size;
@@ -288,6 +363,7 @@ module gse_ctx #(
             assign scatter_active[c] = (state == STATE_ACTIVE) & scatter;
             assign scatter_fence[c] = (state == STATE_FENCE) & scatter;
             assign fence_wait[c] = (state == STATE_FENCE);
+            assign scatter_mode[4*c +: 4] = {wide, indexed, size};
             assign id_all[16*c +: 16] = id;
 
             assign mode_indexed[c] = indexed;
@@ -304,6 +380,7 @@ module gse_ctx #(
             assign number_all[16*c +: 16] = number;
             assign cursor_all[64*c +: 64] = {cursor_high, cursor_low};
             assign vectors_all[192*c +: 192] = vectors;
+            assign sums_all[192*c +: 192] = sums;
             assign route_all[64*c +: 64] = route;
         end
     endgenerate
@@ -319,7 +396,6 @@ module gse_ctx #(
     reg [15:0]   fetch_count1_q;
     reg [15:0]   fetch_position0_q;
     reg [15:0]   fetch_position1_q;
-    reg [47:0]   fetch_left_q;
     reg [63:0]   fetch_cursor_q;
     reg [191:0]  fetch_vectors_q;
     reg [47:0]   header_left_q;
@@ -341,7 +417,6 @@ module gse_ctx #(
         fetch_count1_q = 16'd0;
         fetch_position0_q = 16'd0;
         fetch_position1_q = 16'd0;
-        fetch_left_q = 48'd0;
         fetch_cursor_q = 64'd0;
         fetch_vectors_q = 192'd0;
         header_left_q = 48'd0;
@@ -362,7 +437,6 @@ module gse_ctx #(
                 fetch_count1_q = fetch_count1_q | count1_all[16*i +: 16];
                 fetch_position0_q = fetch_position0_q | position0_all[16*i +: 16];
                 fetch_position1_q = fetch_position1_q | position1_all[16*i +: 16];
-                fetch_left_q = fetch_left_q | left_all[48*i +: 48];
                 fetch_cursor_q = fetch_cursor_q | cursor_all[64*i +: 64];
                 fetch_vectors_q = fetch_vectors_q | vectors_all[192*i +: 192];
             end
@@ -387,7 +461,6 @@ module gse_ctx #(
     assign fetch_count1 = fetch_count1_q;
     assign fetch_position0 = fetch_position0_q;
     assign fetch_position1 = fetch_position1_q;
-    assign fetch_left = fetch_left_q;
     assign fetch_cursor = fetch_cursor_q;
     assign fetch_vectors = fetch_vectors_q;
     assign header_left = header_left_q;
@@ -396,6 +469,72 @@ module gse_ctx #(
     assign header_id = header_id_q;
     assign header_size = header_size_q;
     assign header_fits = header_fits_q;
+
+    // Read the scatter walker's fields at a change of context, its steps and sums and the low start
+    // cursor for the context it serves, and the high start cursor one cycle later
+    reg          switch_indexed_q;
+    reg [1:0]    switch_size_q;
+    reg [3:0]    switch_opcode_q;
+    reg [2:0]    switch_scale_q;
+    reg          switch_wide_q;
+    reg          switch_signed_q;
+    reg [15:0]   switch_count0_q;
+    reg [15:0]   switch_count1_q;
+    reg [15:0]   switch_position0_q;
+    reg [15:0]   switch_position1_q;
+    reg [383:0]  steps_vectors_q;
+    reg [31:0]   steps_cursor_low_q;
+    reg [31:0]   start_cursor_high_q;
+
+    always @(*) begin
+        switch_indexed_q = 1'b0;
+        switch_size_q = 2'd0;
+        switch_opcode_q = 4'd0;
+        switch_scale_q = 3'd0;
+        switch_wide_q = 1'b0;
+        switch_signed_q = 1'b0;
+        switch_count0_q = 16'd0;
+        switch_count1_q = 16'd0;
+        switch_position0_q = 16'd0;
+        switch_position1_q = 16'd0;
+        steps_vectors_q = 384'd0;
+        steps_cursor_low_q = 32'd0;
+        start_cursor_high_q = 32'd0;
+        for (i = 0; i < NUM_CONTEXTS; i = i + 1) begin
+            if (switch_context == i[3:0]) begin
+                switch_indexed_q = switch_indexed_q | mode_indexed[i];
+                switch_size_q = switch_size_q | mode_size[2*i +: 2];
+                switch_opcode_q = switch_opcode_q | mode_opcode[4*i +: 4];
+                switch_scale_q = switch_scale_q | mode_scale[3*i +: 3];
+                switch_wide_q = switch_wide_q | mode_wide[i];
+                switch_signed_q = switch_signed_q | mode_signed[i];
+                switch_count0_q = switch_count0_q | count0_all[16*i +: 16];
+                switch_count1_q = switch_count1_q | count1_all[16*i +: 16];
+                switch_position0_q = switch_position0_q | position0_all[16*i +: 16];
+                switch_position1_q = switch_position1_q | position1_all[16*i +: 16];
+            end
+            if (steps_context == i[3:0]) begin
+                steps_vectors_q = steps_vectors_q | {sums_all[192*i +: 192], vectors_all[192*i +: 192]};
+                steps_cursor_low_q = steps_cursor_low_q | cursor_all[64*i +: 32];
+            end
+            if (start_high_context == i[3:0])
+                start_cursor_high_q = start_cursor_high_q | cursor_all[64*i + 32 +: 32];
+        end
+    end
+
+    assign switch_indexed = switch_indexed_q;
+    assign switch_size = switch_size_q;
+    assign switch_opcode = switch_opcode_q;
+    assign switch_scale = switch_scale_q;
+    assign switch_wide = switch_wide_q;
+    assign switch_signed = switch_signed_q;
+    assign switch_count0 = switch_count0_q;
+    assign switch_count1 = switch_count1_q;
+    assign switch_position0 = switch_position0_q;
+    assign switch_position1 = switch_position1_q;
+    assign steps_vectors = steps_vectors_q;
+    assign steps_cursor_low = steps_cursor_low_q;
+    assign start_cursor_high = start_cursor_high_q;
 
 endmodule
 

@@ -24,9 +24,26 @@ module gse_iter #(
     input  wire [15:0]             fetch_count1,
     input  wire [15:0]             fetch_position0,
     input  wire [15:0]             fetch_position1,
-    input  wire [47:0]             fetch_left,
     input  wire [63:0]             fetch_cursor,
     input  wire [191:0]            fetch_vectors,
+
+    // Context table reads of the scatter walker
+    output wire [3:0]              switch_context,
+    input  wire                    switch_indexed,
+    input  wire [1:0]              switch_size,
+    input  wire [3:0]              switch_opcode,
+    input  wire [2:0]              switch_scale,
+    input  wire                    switch_wide,
+    input  wire                    switch_signed,
+    input  wire [15:0]             switch_count0,
+    input  wire [15:0]             switch_count1,
+    input  wire [15:0]             switch_position0,
+    input  wire [15:0]             switch_position1,
+    output wire [3:0]              steps_context,
+    input  wire [383:0]            steps_vectors,
+    input  wire [31:0]             steps_cursor_low,
+    output wire [3:0]              start_high_context,
+    input  wire [31:0]             start_cursor_high,
 
     // Packet preparation
     output wire [3:0]              header_context,
@@ -47,7 +64,6 @@ module gse_iter #(
     output reg  [7:0]              save_context,
     output reg  [31:0]             save_position0,
     output reg  [31:0]             save_position1,
-    output reg  [47:0]             save_left,
     output wire                    cursor_low_valid,
     output wire [3:0]              cursor_low_context,
     output wire [31:0]             cursor_low_data,
@@ -89,14 +105,13 @@ module gse_iter #(
     // Unpacker
     input  wire                    offer_valid,
     input  wire [3:0]              offer_context,
+    input  wire                    next_valid,
+    input  wire [3:0]              next_context,
     input  wire                    take_valid,
     input  wire [2:0]              take_count,
     input  wire                    take_desc_last,
     output wire                    gather_can,
-    output wire                    scatter_fetch,
     output wire                    gather_fetch,
-    output reg  [3:0]              scatter_target,
-    output reg  [47:0]             scatter_left,
     output wire                    wr_valid,
     output wire [255:0]            wr_addr,
     output wire [3:0]              wr_lanes,
@@ -177,7 +192,6 @@ module gse_iter #(
     reg  [3:0]   served [0:1];
     reg  [1:0]   reload;
     reg          gather_fresh;
-    reg  [1:0]   fetched;
     reg  [1:0]   mode_indexed;
     wire [1:0]   mode_size [0:1];
     wire [3:0]   mode_opcode [0:1];
@@ -191,26 +205,67 @@ module gse_iter #(
     wire [1:0]   fetch_go;
     wire [1:0]   step_go;
     wire [2:0]   step_count [0:1];
+    wire [1:0]   walker_load;
+    wire [1:0]   walker_indexed;
+    wire [15:0]  walker_count0 [0:1];
+    wire [15:0]  walker_count1 [0:1];
+    wire [15:0]  walker_position0 [0:1];
+    wire [15:0]  walker_position1 [0:1];
     wire [15:0]  position0 [0:1];
     wire [15:0]  position1 [0:1];
+    wire [15:0]  stepped_position0 [0:1];
+    wire [15:0]  stepped_position1 [0:1];
     wire [7:0]   step_type [0:1];
+
+    // Gather standby, fetched from the table while the current packet runs. The gather walker takes
+    // it over in two copies: first what a grant uses, then what the address stages read a cycle later.
+    reg          standby_loaded;
+    reg  [3:0]   standby_served;
+    reg          standby_indexed;
+    wire         copy_early;
+    reg          copy_late;
+
+    // Take the gather mode from the fetch read, the scatter mode and counts from the switch read
+    wire [15:0]  scatter_position0;
+    wire [15:0]  scatter_position1;
+    wire [1:0]   load_size [0:1];
+    wire [3:0]   load_opcode [0:1];
+    wire [2:0]   load_scale [0:1];
+    wire         load_wide [0:1];
+    wire         load_signed [0:1];
+    wire [15:0]  load_count0 [0:1];
+
+    assign load_size[0] = fetch_size;
+    assign load_opcode[0] = fetch_opcode;
+    assign load_scale[0] = fetch_scale;
+    assign load_wide[0] = fetch_wide;
+    assign load_signed[0] = fetch_signed;
+    assign load_count0[0] = fetch_count0;
+    assign load_size[1] = switch_size;
+    assign load_opcode[1] = switch_opcode;
+    assign load_scale[1] = switch_scale;
+    assign load_wide[1] = switch_wide;
+    assign load_signed[1] = switch_signed;
+    assign load_count0[1] = switch_count0;
 
     generate
         for (d = 0; d < 2; d = d + 1) begin : g_walker
             gse_walker u_walker (
-                .clk            (clk),
-                .reset          (reset),
-                .load           (fetch_go[d]),
-                .load_indexed   (fetch_indexed),
-                .load_count0    (fetch_count0),
-                .load_count1    (fetch_count1),
-                .load_position0 (fetch_position0),
-                .load_position1 (fetch_position1),
-                .step           (step_go[d]),
-                .step_count     (step_count[d]),
-                .position0      (position0[d]),
-                .position1      (position1[d]),
-                .step_type      (step_type[d])
+                .clk               (clk),
+                .reset             (reset),
+                .load              (walker_load[d]),
+                .load_indexed      (walker_indexed[d]),
+                .load_count0       (walker_count0[d]),
+                .load_count1       (walker_count1[d]),
+                .load_position0    (walker_position0[d]),
+                .load_position1    (walker_position1[d]),
+                .step              (step_go[d]),
+                .step_count        (step_count[d]),
+                .position0         (position0[d]),
+                .position1         (position1[d]),
+                .stepped_position0 (stepped_position0[d]),
+                .stepped_position1 (stepped_position1[d]),
+                .step_type         (step_type[d])
             );
 
             // Keep the fetched descriptor under a clock gate
@@ -221,9 +276,6 @@ module gse_iter #(
             reg          wide;
             reg          sign;
             reg  [15:0]  count0;
-            reg  [63:0]  cursor;
-            reg  [191:0] steps;
-            reg  [191:0] sums;
 
             gse_icg u_icg (
                 .clk         (clk),
@@ -234,41 +286,138 @@ module gse_iter #(
             );
 
             always @(posedge fetch_clk) begin
-                size <= fetch_size;
-                opcode <= fetch_opcode;
-                scale <= fetch_scale;
-                wide <= fetch_wide;
-                sign <= fetch_signed;
-                count0 <= fetch_count0;
-                cursor <= fetch_cursor;
-                steps <= fetch_vectors;
+                size <= load_size[d];
+                opcode <= load_opcode[d];
+                scale <= load_scale[d];
+                wide <= load_wide[d];
+                sign <= load_signed[d];
+                count0 <= load_count0[d];
             end
 
-            assign mode_size[d] = size;
-            assign mode_opcode[d] = opcode;
-            assign mode_scale[d] = scale;
-            assign mode_wide[d] = wide;
-            assign mode_signed[d] = sign;
-            assign mode_count0[d] = count0;
-            assign start_cursor[d] = cursor;
+            if (d == 0) begin : g_standby
+                // Keep the standby's cursor, steps, counts and positions for the gather walker
+                reg  [63:0]  cursor;
+                reg  [191:0] steps;
+                reg  [15:0]  count1;
+                reg  [15:0]  start_position0;
+                reg  [15:0]  start_position1;
 
-            // Add the step pairs in the two cycles after a fetch, low halves first
-            reg  [2:0]  pair_carry;
-            wire [32:0] low01 = {1'b0, steps[31:0]} + {1'b0, steps[95:64]};
-            wire [32:0] low02 = {1'b0, steps[31:0]} + {1'b0, steps[159:128]};
-            wire [32:0] low12 = {1'b0, steps[95:64]} + {1'b0, steps[159:128]};
+                always @(posedge fetch_clk) begin
+                    cursor <= fetch_cursor;
+                    steps <= fetch_vectors;
+                    count1 <= fetch_count1;
+                    start_position0 <= fetch_position0;
+                    start_position1 <= fetch_position1;
+                end
 
-            always @(posedge clk) begin
-                sums[31:0] <= low01[31:0];
-                sums[95:64] <= low02[31:0];
-                sums[159:128] <= low12[31:0];
-                pair_carry <= {low12[32], low02[32], low01[32]};
-                sums[63:32] <= add_carry(steps[63:32], steps[127:96], pair_carry[0]);
-                sums[127:96] <= add_carry(steps[63:32], steps[191:160], pair_carry[1]);
-                sums[191:160] <= add_carry(steps[127:96], steps[191:160], pair_carry[2]);
+                assign walker_load[d] = copy_early;
+                assign walker_indexed[d] = standby_indexed;
+                assign walker_count0[d] = count0;
+                assign walker_count1[d] = count1;
+                assign walker_position0[d] = start_position0;
+                assign walker_position1[d] = start_position1;
+
+                // Add the step pairs, low halves in the cycle after a fetch, high halves with their carries
+                reg  [95:0] low_sums;
+                reg  [2:0]  pair_carry;
+                wire [32:0] low01 = {1'b0, steps[31:0]} + {1'b0, steps[95:64]};
+                wire [32:0] low02 = {1'b0, steps[31:0]} + {1'b0, steps[159:128]};
+                wire [32:0] low12 = {1'b0, steps[95:64]} + {1'b0, steps[159:128]};
+                wire [95:0] high_sums = {add_carry(steps[127:96], steps[191:160], pair_carry[2]),
+                                         add_carry(steps[63:32], steps[191:160], pair_carry[1]),
+                                         add_carry(steps[63:32], steps[127:96], pair_carry[0])};
+
+                always @(posedge clk) begin
+                    low_sums <= {low12[31:0], low02[31:0], low01[31:0]};
+                    pair_carry <= {low12[32], low02[32], low01[32]};
+                end
+
+                // Copy the grant's mode with the walker positions
+                reg [1:0] running_size;
+                reg [3:0] running_opcode;
+
+                always @(posedge clk) begin
+                    if (copy_early) begin
+                        running_size <= size;
+                        running_opcode <= opcode;
+                    end
+                end
+
+                // Copy the steps, sums and cursor one cycle later under a clock gate. The high halves of
+                // the sums are added on that edge, so that the standby can be fetched again in the cycle
+                // of the second copy.
+                wire         copy_clk;
+                reg  [2:0]   running_scale;
+                reg          running_wide;
+                reg          running_sign;
+                reg  [15:0]  running_count0;
+                reg  [63:0]  running_cursor;
+                reg  [191:0] running_steps;
+                reg  [191:0] running_sums;
+
+                gse_icg u_copy_icg (
+                    .clk         (clk),
+                    .enable      (copy_late),
+                    .test_enable (scan_en),
+                    .reset       (reset),
+                    .gated_clk   (copy_clk)
+                );
+
+                always @(posedge copy_clk) begin
+                    running_scale <= scale;
+                    running_wide <= wide;
+                    running_sign <= sign;
+                    running_count0 <= count0;
+                    running_cursor <= cursor;
+                    running_steps <= steps;
+                    running_sums <= {high_sums[95:64], low_sums[95:64], high_sums[63:32], low_sums[63:32],
+                                     high_sums[31:0], low_sums[31:0]};
+                end
+
+                assign mode_size[d] = running_size;
+                assign mode_opcode[d] = running_opcode;
+                assign mode_scale[d] = running_scale;
+                assign mode_wide[d] = running_wide;
+                assign mode_signed[d] = running_sign;
+                assign mode_count0[d] = running_count0;
+                assign start_cursor[d] = running_cursor;
+                assign vectors[d] = {running_sums, running_steps};
+            end else begin : g_switched
+                assign walker_load[d] = fetch_go[d];
+                assign walker_indexed[d] = switch_indexed;
+                assign walker_count0[d] = switch_count0;
+                assign walker_count1[d] = switch_count1;
+                assign walker_position0[d] = scatter_position0;
+                assign walker_position1[d] = scatter_position1;
+
+                assign mode_size[d] = size;
+                assign mode_opcode[d] = opcode;
+                assign mode_scale[d] = scale;
+                assign mode_wide[d] = wide;
+                assign mode_signed[d] = sign;
+                assign mode_count0[d] = count0;
+
+                // Read the steps, their sums and the low start cursor of the served context in every
+                // cycle, so that stage 1 finds those of the group granted in the cycle before. The high
+                // start cursor is read one cycle later for the same context, because stage 2 takes it
+                // and the table gets it from a group one cycle later than the low half.
+                reg  [383:0] steps;
+                reg  [31:0]  cursor_low;
+                reg  [31:0]  cursor_high;
+                reg  [3:0]   cursor_context;
+
+                always @(posedge clk) begin
+                    steps <= steps_vectors;
+                    cursor_low <= steps_cursor_low;
+                    cursor_context <= served[1];
+                    cursor_high <= start_cursor_high;
+                end
+
+                assign steps_context = served[1];
+                assign start_high_context = cursor_context;
+                assign start_cursor[d] = {cursor_high, cursor_low};
+                assign vectors[d] = steps;
             end
-
-            assign vectors[d] = {sums, steps};
         end
     endgenerate
 
@@ -430,8 +579,9 @@ module gse_iter #(
         end
     end
 
-    // Switch a walker to another context, saving the one it leaves. A context whose group has not yet
-    // written its cursor back is not fetched, and a walker waits two cycles after a fetch for its sums.
+    // Switch the gather walker to another context, saving the one it leaves. A context whose group has
+    // not yet written its cursor back or whose position is being saved is not fetched, and the walker
+    // takes the step sums from its standby.
     wire [2:0]  busy_valid;
     wire [11:0] busy_context;
     reg  [12:0] packet_left;
@@ -441,73 +591,129 @@ module gse_iter #(
     reg         packet_empty;
     reg         packet_desc_last;
 
-    wire [3:0] target [0:1];
-    wire [1:0] want_fetch;
-    wire [1:0] target_busy;
+    // Ask for the gather standby with the prepared packet's context, or else with the picked one, when
+    // neither the walker nor the standby holds it. The request is registered from next-cycle terms, so
+    // that the table read is steered by registers. A picked context is taken only while it is ready,
+    // because a context that has opened its last packet can finish and be loaded again before it is
+    // prepared.
+    reg         gather_request;
+    reg  [3:0]  gather_target;
+    reg         pick_ready;
 
-    // Register the scatter fetch request, so that the unpacker's offer reaches the table read and the
-    // walker through a register. A request is a cycle old, so it is ignored in the cycle after a scatter
-    // fetch. An offer that the unpacker takes matches the walker and requests nothing, so a fetch never
-    // meets the step of a group taken in the cycle before.
-    reg         scatter_request;
+    always @(*) begin
+        pick_ready = 1'b0;
+        for (i = 0; i < NUM_CONTEXTS; i = i + 1)
+            if (pick_context == i[3:0])
+                pick_ready = gather_ready[i];
+    end
+
+    wire        pick_move = ~pick_valid | compute;
+    wire        ask_prep_valid = prep_valid | compute_open;
+    wire [3:0]  ask_prep = compute_open ? pick_context : prep_context;
+    wire        ask_pick_valid = pick_move ? pick_found : (pick_valid & pick_ready);
+    wire [3:0]  ask_pick = pick_move ? pick_next : pick_context;
+    wire        prep_running = loaded[0] & (served[0] == ask_prep);
+    wire        prep_standby = standby_loaded & (standby_served == ask_prep);
+    wire        pick_running = loaded[0] & (served[0] == ask_pick);
+    wire        pick_standby = standby_loaded & (standby_served == ask_pick);
+    wire        ask_for_prep = ask_prep_valid & ~prep_running & ~prep_standby;
+    wire        ask_for_pick = ~ask_for_prep & ask_pick_valid & ~pick_running & ~pick_standby;
 
     always @(posedge clk) begin
         if (reset)
-            scatter_request <= 1'b0;
+            gather_request <= 1'b0;
         else
-            scatter_request <= offer_valid & ~(loaded[1] & (served[1] == offer_context));
+            gather_request <= ask_for_prep | ask_for_pick;
     end
 
     always @(posedge clk)
-        scatter_target <= offer_context;
+        gather_target <= ask_for_prep ? ask_prep : ask_pick;
 
-    assign target[0] = prep_context;
-    assign target[1] = scatter_target;
-    assign want_fetch[0] = packet_empty & prep_valid & ~(loaded[0] & (served[0] == prep_context));
-    // A scatter request in the three cycles after a descriptor's last group can still name the finished
-    // context, because the table marks it one cycle later, the unpacker reads the mark one cycle after
-    // that, and the request is registered once more, so no scatter fetch starts in those cycles.
-    reg  [1:0]  finish_scatter_late;
-    wire        finish_scatter_recent = finish_valid[1] | (|finish_scatter_late);
+    // Fetch only into an empty standby. The standby empties with the first copy, and a fetch then lands
+    // at the earliest on the edge of the second copy, which still reads the old values.
+    wire        want_fetch = gather_request & ~standby_loaded;
+    wire        target_busy = (busy_valid[0] & (busy_context[3:0] == gather_target)) |
+                              (busy_valid[1] & (busy_context[7:4] == gather_target)) |
+                              (busy_valid[2] & (busy_context[11:8] == gather_target));
+    wire        target_saving = save_valid[0] & (save_context[3:0] == gather_target);
+
+    assign fetch_context = gather_target;
+
+    // Switch the scatter walker to the context of the group that the unpacker offers, at the edge after
+    // which that group is granted. The unpacker gives the offer and the one that follows a take, and the
+    // take picks between them here a cycle later, so the table read starts from registers. A context
+    // saved at the previous edge is not yet in the table and is taken from the save registers.
+    reg         offer_valid_q;
+    reg  [3:0]  offer_context_q;
+    reg         next_valid_q;
+    reg  [3:0]  next_context_q;
+    reg         scatter_dirty;
+    reg  [1:0]  switch_settle;
+    wire        grant_scatter;
+    wire        scatter_desc_last;
 
     always @(posedge clk) begin
-        if (reset)
-            finish_scatter_late <= 2'b00;
-        else
-            finish_scatter_late <= {finish_scatter_late[0], finish_valid[1]};
+        if (reset) begin
+            offer_valid_q <= 1'b0;
+            next_valid_q <= 1'b0;
+        end else begin
+            offer_valid_q <= offer_valid;
+            next_valid_q <= next_valid;
+        end
     end
 
-    assign want_fetch[1] = scatter_request & ~fetched[1] & ~finish_scatter_recent;
+    always @(posedge clk) begin
+        offer_context_q <= offer_context;
+        next_context_q <= next_context;
+    end
 
-    generate
-        for (d = 0; d < 2; d = d + 1) begin : g_busy
-            assign target_busy[d] = (busy_valid[0] & (busy_context[3:0] == target[d])) |
-                                    (busy_valid[1] & (busy_context[7:4] == target[d])) |
-                                    (busy_valid[2] & (busy_context[11:8] == target[d]));
+    wire        switch_valid = grant_scatter ? next_valid_q : offer_valid_q;
+    wire [3:0]  switch_target = grant_scatter ? next_context_q : offer_context_q;
+    wire        scatter_switch = switch_valid & ~(loaded[1] & (served[1] == switch_target));
+    wire        switch_saved = save_valid[1] & (save_context[7:4] == switch_target);
+    wire        scatter_save = scatter_switch & (grant_scatter ? ~scatter_desc_last : scatter_dirty);
+
+    assign switch_context = switch_target;
+    assign scatter_position0 = switch_saved ? save_position0[31:16] : switch_position0;
+    assign scatter_position1 = switch_saved ? save_position1[31:16] : switch_position1;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            scatter_dirty <= 1'b0;
+            switch_settle <= 2'b00;
+        end else begin
+            switch_settle <= {switch_settle[0], scatter_switch};
+            if (scatter_switch)
+                scatter_dirty <= 1'b0;
+            else if (grant_scatter)
+                scatter_dirty <= ~scatter_desc_last;
         end
-    endgenerate
+    end
 
-    // Steer the table read by the gather request alone, which comes from registers. A scatter fetch
-    // waits while a gather fetch is wanted, at most until the gather target's groups leave the stages.
-    assign fetch_go[0] = want_fetch[0] & ~target_busy[0];
-    assign fetch_go[1] = want_fetch[1] & ~target_busy[1] & ~want_fetch[0];
-    assign fetch_context = want_fetch[0] ? target[0] : target[1];
+    // Start a gather fetch from the registered request, and a scatter switch from its own table read
+    assign fetch_go[0] = want_fetch & ~target_busy & ~target_saving;
+    assign fetch_go[1] = scatter_switch;
 
     // Save the position of the context that a walker leaves one cycle later, so that the grant does not
-    // reach the table in its own cycle. The same walker fetches that context again at the earliest in the
-    // fourth cycle, when the write has long landed.
+    // reach the table in its own cycle. Either walker can leave a context with the step of its last
+    // group, so the position after that step is saved, and a descriptor that ends there is not saved.
+    // A gather context is fetched again only after its save has landed, and the scatter walker takes a
+    // context saved at the edge before from the save registers.
+    wire        save_gather;
+
     always @(posedge clk) begin
         if (reset)
             save_valid <= 2'b00;
         else
-            save_valid <= fetch_go & loaded;
+            save_valid <= {scatter_save, save_gather};
     end
 
     always @(posedge clk) begin
         save_context <= {served[1], served[0]};
-        save_position0 <= {position0[1], position0[0]};
-        save_position1 <= {position1[1], position1[0]};
-        save_left <= scatter_left;
+        save_position0 <= {step_go[1] ? stepped_position0[1] : position0[1],
+                           step_go[0] ? stepped_position0[0] : position0[0]};
+        save_position1 <= {step_go[1] ? stepped_position1[1] : position1[1],
+                           step_go[0] ? stepped_position1[0] : position1[0]};
     end
 
     // Offer a gather group. The group size and the packet end are kept
@@ -529,9 +735,9 @@ module gse_iter #(
                         (~mode_indexed[0] | ixg_offsets_ready);
 
     // Work on the scatter group that the unpacker took in the cycle before
-    // The unpacker takes a group from its own copies of this unit's scatter
-    // walker state, so the offer and take close their loop inside the
-    // unpacker, and the take reaches these registers in a cycle of its own.
+    // The unpacker takes a group from its own registers, knowing which context
+    // the scatter walker holds, so the offer and take close their loop inside
+    // the unpacker, and the take reaches these registers in a cycle of its own.
     // The group then has the address stages in this cycle, and a gather group
     // waits. The count and descriptor end come with the take. The unpacker
     // alternates the two directions from gather_can.
@@ -551,9 +757,9 @@ module gse_iter #(
         taken_last <= take_desc_last;
     end
 
-    wire        grant_scatter = taken;
+    assign grant_scatter = taken;
     wire [2:0]  scatter_count = taken_count;
-    wire        scatter_desc_last = taken_last;
+    assign scatter_desc_last = taken_last;
     wire        grant_gather = gather_can & ~grant_scatter;
 
     assign prep_use = grant_gather & gather_first;
@@ -563,8 +769,53 @@ module gse_iter #(
 
     assign rsv_take = grant_gather;
     assign rsv_lanes = gather_lanes;
-    assign scatter_fetch = fetch_go[1];
-    assign gather_fetch = fetch_go[0];
+
+    // Copy the standby into the gather walker when it holds the next packet's context. Between strided
+    // contexts the first copy comes with the last grant of a packet, so that the next packet's first
+    // group is granted in the next cycle. The terms beside the grant are registers. Where either
+    // context is indexed, the copy waits for the packet end and the walker then waits two cycles, as
+    // after a fetch, because the index units read the old mode in the cycle after a grant and restart
+    // on a change of the served context.
+    wire        standby_prep = prep_valid & (prep_context == standby_served);
+    wire        standby_pick = pick_valid & (pick_context == standby_served);
+    wire        standby_next = standby_loaded & (standby_prep | (compute_open & standby_pick));
+    wire        copy_indexed = standby_indexed | (loaded[0] & mode_indexed[0]);
+    wire        copy_at_grant = standby_next & ~copy_indexed & ~packet_empty & packet_last;
+    wire        copy_idle = standby_next & packet_empty;
+    wire        copy_slow = copy_idle & copy_indexed;
+    reg         copy_slow_late;
+
+    assign copy_early = (grant_gather & copy_at_grant) | copy_idle;
+    assign save_gather = copy_early & loaded[0] & ~(grant_gather & gather_desc_last);
+
+    // Empty a standby that holds neither the prepared nor the picked context, which a picked context
+    // that is no longer ready can leave
+    wire        standby_spare = standby_loaded & ~standby_prep & ~standby_pick;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            standby_loaded <= 1'b0;
+            copy_late <= 1'b0;
+            copy_slow_late <= 1'b0;
+        end else begin
+            if (fetch_go[0])
+                standby_loaded <= 1'b1;
+            else if (copy_early | standby_spare)
+                standby_loaded <= 1'b0;
+            copy_late <= copy_early;
+            copy_slow_late <= copy_slow;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fetch_go[0]) begin
+            standby_served <= gather_target;
+            standby_indexed <= fetch_indexed;
+        end
+    end
+
+    // Tell the unpacker when the served gather context changes for the index units
+    assign gather_fetch = copy_slow;
 
     // Mark finished descriptors in the table one cycle after their last grant
     always @(posedge clk) begin
@@ -583,7 +834,6 @@ module gse_iter #(
             loaded <= 2'b00;
             reload <= 2'b00;
             gather_fresh <= 1'b0;
-            fetched <= 2'b00;
             mode_indexed <= 2'b00;
             packet_left <= 13'd0;
             packet_count <= 3'd0;
@@ -591,14 +841,12 @@ module gse_iter #(
             packet_last <= 1'b0;
             packet_empty <= 1'b1;
             packet_desc_last <= 1'b0;
-            scatter_left <= 48'd0;
         end else begin
-            fetched <= fetch_go;
-            gather_fresh <= fetch_go[0] | fetched[0];
-            if (fetch_go[0]) begin
+            gather_fresh <= copy_slow | copy_slow_late;
+            if (copy_early) begin
                 loaded[0] <= 1'b1;
                 reload[0] <= 1'b1;
-                mode_indexed[0] <= fetch_indexed;
+                mode_indexed[0] <= standby_indexed;
             end else if (grant_gather) begin
                 reload[0] <= 1'b0;
                 if (gather_desc_last)
@@ -607,11 +855,9 @@ module gse_iter #(
             if (fetch_go[1]) begin
                 loaded[1] <= 1'b1;
                 reload[1] <= 1'b1;
-                mode_indexed[1] <= fetch_indexed;
-                scatter_left <= fetch_left;
+                mode_indexed[1] <= switch_indexed;
             end else if (grant_scatter) begin
                 reload[1] <= 1'b0;
-                scatter_left <= scatter_left - {45'd0, scatter_count};
                 if (scatter_desc_last)
                     loaded[1] <= 1'b0;
             end
@@ -627,18 +873,20 @@ module gse_iter #(
     end
 
     always @(posedge clk) begin
-        if (fetch_go[0])
-            served[0] <= target[0];
+        if (copy_early)
+            served[0] <= standby_served;
         if (fetch_go[1])
-            served[1] <= target[1];
+            served[1] <= switch_target;
     end
 
-    // Compare the prepared packet's context with the gather walker's a cycle ahead
+    // Compare the prepared packet's context with the gather walker's a cycle ahead, with both contexts
+    // that the walker can hold then, and select by the copy last
     wire [3:0] prep_context_next = compute_open ? pick_context : prep_context;
-    wire [3:0] served_gather_next = fetch_go[0] ? target[0] : served[0];
+    wire       prep_running_next = (prep_context_next == served[0]);
+    wire       prep_standby_next = (prep_context_next == standby_served);
 
     always @(posedge clk) begin
-        prep_match <= (prep_context_next == served_gather_next);
+        prep_match <= copy_early ? prep_standby_next : prep_running_next;
     end
 
     // Carry the group's control fields alongside its addresses: slot, lanes, size, context, packet
@@ -673,6 +921,7 @@ module gse_iter #(
         .enter_context       (grant_context),
         .enter_count         ({scatter_count, gather_count}),
         .enter_reload        (reload[grant_direction]),
+        .enter_last          (grant_direction ? scatter_desc_last : gather_desc_last),
         .enter_type          ({step_type[1], step_type[0]}),
         .enter_control       (grant_control),
         .steps0              (vectors[0]),
@@ -760,16 +1009,44 @@ module gse_iter #(
     assign wr_opcode = out_control[23:20];
 
     // Tell the index units what each direction serves
-    assign served_valid = loaded & mode_indexed;
-    assign served_context = {served[1], served[0]};
+    // The scatter walker switches at the edge after its last grant, a cycle earlier than a fetch, so its
+    // context and mode reach the index units a cycle later, when the last indexed group of the context
+    // it left has passed them. A switched context is shown as none until its steps and start cursor
+    // are in place.
+    reg         index_valid;
+    reg  [3:0]  index_context;
+    reg  [15:0] index_count;
+    reg         index_wide;
+    reg         index_signed;
+    reg  [2:0]  index_scale;
+    reg  [1:0]  index_size;
+
+    always @(posedge clk) begin
+        if (reset)
+            index_valid <= 1'b0;
+        else
+            index_valid <= loaded[1] & mode_indexed[1] & ~switch_settle[0] & ~switch_settle[1];
+    end
+
+    always @(posedge clk) begin
+        index_context <= served[1];
+        index_count <= mode_count0[1];
+        index_wide <= mode_wide[1];
+        index_signed <= mode_signed[1];
+        index_scale <= mode_scale[1];
+        index_size <= mode_size[1];
+    end
+
+    assign served_valid = {index_valid, loaded[0] & mode_indexed[0]};
+    assign served_context = {index_context, served[0]};
     assign served_start = {position1[1], position1[0]};
     assign served_index = {vectors[1][127:64], vectors[0][127:64]};
     assign served_base = {start_cursor[1], start_cursor[0]};
-    assign served_count = {mode_count0[1], mode_count0[0]};
-    assign served_wide = mode_wide;
-    assign served_signed = mode_signed;
-    assign served_scale = {mode_scale[1], mode_scale[0]};
-    assign served_size = {mode_size[1], mode_size[0]};
+    assign served_count = {index_count, mode_count0[0]};
+    assign served_wide = {index_wide, mode_wide[0]};
+    assign served_signed = {index_signed, mode_signed[0]};
+    assign served_scale = {index_scale, mode_scale[0]};
+    assign served_size = {index_size, mode_size[0]};
 
 endmodule
 

@@ -28,13 +28,12 @@ module gse_unpacker #(
 
     // Next-state terms of the scatter walker and its offsets
     input  wire                    gather_can,
-    input  wire                    scatter_fetch,
     input  wire                    gather_fetch,
-    input  wire [3:0]              scatter_target,
-    input  wire                    served_indexed,
-    input  wire [1:0]              served_size,
-    input  wire                    served_wide,
-    input  wire [47:0]             scatter_left,
+    input  wire [4*NUM_CONTEXTS-1:0] scatter_mode,
+    input  wire                    load_valid,
+    input  wire [3:0]              load_context,
+    input  wire                    load_scatter,
+    input  wire [47:0]             load_left,
     input  wire                    ring_running,
     input  wire                    ring_all_read,
     input  wire [2:0]              ring_start_entry,
@@ -47,6 +46,8 @@ module gse_unpacker #(
     // Groups offered and taken
     output wire                    offer_valid,
     output wire [3:0]              offer_context,
+    output wire                    next_valid,
+    output wire [3:0]              next_context,
     output wire                    take_valid,
     output wire [2:0]              take_count,
     output wire                    take_desc_last,
@@ -90,40 +91,52 @@ module gse_unpacker #(
 
     genvar k;
 
-    // Accept beats, keeping those inside a packet
+    // Accept beats into the port stage, keeping those inside a packet
     // While any descriptor waits for its fence, no packet may start, because
     // the ready is registered and cannot depend on the context of the beat that
     // it would accept. Beats of a packet already started still go in, and the
     // wait ends on write credits alone, so egress never holds it.
-    reg        ready_q;
-    reg        in_packet;
-    reg [1:0]  beat_count;
-    reg        write_pointer;
-    reg        read_pointer;
-    reg        data_pointer_n;
-    wire       accept = ing_valid & ing_ready;
-    wire       push = accept & (ing_first | in_packet);
-    wire       pop;
-    wire [1:0] count_kept = beat_count + {1'b0, push};
-    wire [1:0] count_popped = count_kept - 2'd1;
-    wire [1:0] beat_count_next = pop ? count_popped : count_kept;
-    wire       room_next = pop ? (count_popped != 2'd2) : (count_kept != 2'd2);
-    wire       in_packet_next = accept ? (ing_first ? ~ing_last : (in_packet & ~ing_last)) : in_packet;
-    wire       fence_hold = (|fence_wait & ~fence_met) | fence_begin;
+    // A beat waits in the stage for at least one cycle before it enters the
+    // two-beat buffer, so that its packet's count is settled against the
+    // descriptor there and the context of the packet after the head is
+    // known from registers.
+    reg         ready_q;
+    reg         room_q;
+    reg         in_packet;
+    reg         stage_valid;
+    reg [1:0]   beat_count;
+    reg         write_pointer;
+    reg         read_pointer;
+    reg         data_pointer_n;
+    wire        accept = ing_valid & ing_ready;
+    wire        arrive = accept & (ing_first | in_packet);
+    wire        push = room_q & stage_valid;
+    wire        pop;
+    wire [1:0]  count_kept = beat_count + {1'b0, push};
+    wire [1:0]  count_popped = count_kept - 2'd1;
+    wire [1:0]  beat_count_next = pop ? count_popped : count_kept;
+    wire        room_next = pop ? (count_popped != 2'd2) : (count_kept != 2'd2);
+    wire        stage_valid_next = arrive | (stage_valid & ~push);
+    wire        in_packet_next = accept ? (ing_first ? ~ing_last : (in_packet & ~ing_last)) : in_packet;
+    wire        fence_hold = (|fence_wait & ~fence_met) | fence_begin;
 
     assign ing_ready = ready_q & open;
 
     always @(posedge clk) begin
         if (reset) begin
             ready_q <= 1'b0;
+            room_q <= 1'b0;
             in_packet <= 1'b0;
+            stage_valid <= 1'b0;
             beat_count <= 2'd0;
             write_pointer <= 1'b0;
             read_pointer <= 1'b0;
             data_pointer_n <= 1'b1;
         end else begin
-            ready_q <= room_next & (in_packet_next | ~fence_hold);
+            ready_q <= (~stage_valid_next | room_next) & (in_packet_next | ~fence_hold);
+            room_q <= room_next;
             in_packet <= in_packet_next;
+            stage_valid <= stage_valid_next;
             beat_count <= beat_count_next;
             if (push)
                 write_pointer <= ~write_pointer;
@@ -133,94 +146,6 @@ module gse_unpacker #(
             end
         end
     end
-
-    // Hold two beats with their sideband. The free entry is written whenever the stream is ready, so
-    // that the late valid input only moves the pointers and not the wide enables.
-    reg [255:0] beat_data [0:1];
-    reg [1:0]   beat_first;
-    reg [1:0]   beat_last;
-    reg [3:0]   beat_context [0:1];
-    reg [11:0]  beat_elements [0:1];
-    reg [2:0]   beat_offer [0:1];
-    reg [1:0]   beat_drop;
-    wire [2:0]  input_offer = ((ing_count == 12'd0) | (ing_count[11:2] != 10'd0)) ? 3'd4 : ing_count[2:0];
-
-    always @(posedge clk) begin
-        if (ready_q) begin
-            beat_data[write_pointer] <= ing_data;
-            beat_first[write_pointer] <= ing_first;
-            beat_last[write_pointer] <= ing_last;
-            beat_context[write_pointer] <= ing_context;
-            beat_elements[write_pointer] <= ing_count;
-            beat_offer[write_pointer] <= input_offer;
-        end
-    end
-
-    // Decide a packet's fate on its first beat
-    // A packet is dropped when its context has no active or fenced scatter descriptor as the first beat is
-    // accepted, or when that descriptor ends before the packet is taken. The flag is sticky in both entries,
-    // so that a descriptor loaded while the packet waits behind the head never takes it.
-    wire [1:0] status_input;
-    wire [1:0] status_entry;
-    wire       input_drop = (status_input == 2'b00);
-    wire       entry_drop = beat_drop[~read_pointer] | (status_entry == 2'b00);
-
-    always @(posedge clk) begin
-        if (ready_q)
-            beat_drop[write_pointer] <= input_drop;
-        if (~ready_q | (write_pointer == read_pointer))
-            beat_drop[~read_pointer] <= entry_drop;
-    end
-
-    wire         head_valid = (beat_count != 2'd0);
-    // Select the data with an inverted copy of the read pointer, so that the wide select does not load
-    // the pointer of the offer logic and synthesis does not merge the two registers
-    wire [255:0] head_data = beat_data[~data_pointer_n];
-
-    // Keep a copy of the head entry's sideband, so that the offer starts from registers and not from a
-    // select by the read pointer. The next head is the entry after a pop, or the beat written this cycle
-    // when it lands where the head will be.
-    reg          head_first;
-    reg          head_last;
-    reg  [3:0]   head_context;
-    reg  [11:0]  head_elements;
-    reg  [2:0]   head_offer;
-    reg          head_drop;
-    wire         stay_from_input = ready_q & (write_pointer == read_pointer);
-    wire         pop_from_input = ready_q & (write_pointer != read_pointer);
-    wire         stay_first = stay_from_input ? ing_first : head_first;
-    wire         stay_last = stay_from_input ? ing_last : head_last;
-    wire [3:0]   stay_context = stay_from_input ? ing_context : head_context;
-    wire [11:0]  stay_elements = stay_from_input ? ing_count : head_elements;
-    wire [2:0]   stay_offer = stay_from_input ? input_offer : head_offer;
-    wire         stay_drop;
-    wire         pop_first = pop_from_input ? ing_first : beat_first[~read_pointer];
-    wire         pop_last = pop_from_input ? ing_last : beat_last[~read_pointer];
-    wire [3:0]   pop_context = pop_from_input ? ing_context : beat_context[~read_pointer];
-    wire [11:0]  pop_elements = pop_from_input ? ing_count : beat_elements[~read_pointer];
-    wire [2:0]   pop_offer = pop_from_input ? input_offer : beat_offer[~read_pointer];
-    wire         pop_drop = pop_from_input ? input_drop : entry_drop;
-
-
-    // Follow the packet at the head
-    reg  [1:0]  mode;
-    reg  [3:0]  packet_context;
-    reg  [12:0] packet_left;
-    reg  [2:0]  packet_offer;
-    reg  [2:0]  packet_group;
-    reg         mid_beat;
-
-    // A beat that is partly taken is no longer a first beat
-    wire        start = head_first & ~mid_beat;
-    wire [3:0]  target = start ? head_context : packet_context;
-
-    // Keep registered copies of the start flag, the target and the group size for the offer, which the
-    // iterator's grant depends on. Each is loaded with the value that the combined form takes next.
-    reg         offer_start;
-    reg  [3:0]  offer_target;
-    reg  [2:0]  offer_size;
-    reg         context_active;
-    reg         context_fence;
 
     // Decode a context number, none for a number beyond the table
     function [NUM_CONTEXTS-1:0] context_decode;
@@ -232,10 +157,165 @@ module gse_unpacker #(
         end
     endfunction
 
-    // Read a count of 0 as 2048
-    wire [12:0] start_elements = {1'b0, head_elements[11] | (head_elements == 12'd0), head_elements[10:0]};
-    wire [12:0] remaining = start ? start_elements : packet_left;
+    // Look up a context's scatter status: fenced, active
+    function [1:0] context_status;
+        input [3:0] number;
+        reg   [NUM_CONTEXTS-1:0] select;
+        begin
+            select = context_decode(number);
+            context_status = {|(scatter_fence & select), |(scatter_active & select)};
+        end
+    endfunction
+
+    // Hold the arriving beat with its sideband. The stage is written whenever the stream is ready, so that
+    // the late valid input only moves the flags and not the wide enables. A packet is dropped when its
+    // context has no active or fenced scatter descriptor as its first beat is accepted.
+    reg [255:0] stage_data;
+    reg         stage_first;
+    reg         stage_last;
+    reg [3:0]   stage_context;
+    reg [11:0]  stage_count;
+    reg         stage_drop;
+    wire        input_drop = (context_status(ing_context) == 2'b00);
+
+    always @(posedge clk) begin
+        if (ready_q) begin
+            stage_data <= ing_data;
+            stage_first <= ing_first;
+            stage_last <= ing_last;
+            stage_context <= ing_context;
+            stage_count <= ing_count;
+            stage_drop <= input_drop;
+        end
+    end
+
+    // Settle each packet's count against the elements that its descriptor has not yet had announced
+    // The packets of a context are settled in arrival order, so a packet takes min(ing_count, elements
+    // not announced), and one that finds none is dropped, because the packets ahead of it complete the
+    // descriptor before it is reached. A packet that covers the rest ends the descriptor.
+    reg  [47:0] announce_left [0:NUM_CONTEXTS-1];
+    reg  [47:0] stage_left;
+    reg  [3:0]  stage_mode;
+    integer     n;
+
+    always @(*) begin
+        stage_left = 48'd0;
+        stage_mode = 4'd0;
+        for (n = 0; n < NUM_CONTEXTS; n = n + 1) begin
+            if (stage_context == n[3:0]) begin
+                stage_left = stage_left | announce_left[n];
+                stage_mode = stage_mode | scatter_mode[4*n +: 4];
+            end
+        end
+    end
+
+    wire [12:0] stage_elements = {1'b0, (stage_count == 12'd0) | stage_count[11], stage_count[10:0]};
+    wire        stage_covers = (stage_left[47:13] == 35'd0) & (stage_left[12:0] <= stage_elements);
+    wire        stage_none = (stage_left == 48'd0);
+    wire        stage_kill = stage_drop | (stage_first & stage_none);
+    wire [12:0] stage_span = stage_kill ? {1'b0, stage_count} : stage_covers ? stage_left[12:0] : stage_elements;
+    wire        stage_desc_end = stage_covers;
+    wire [2:0]  stage_offer = (stage_span[12:2] != 11'd0) ? 3'd4 : stage_span[2:0];
+    wire        stage_settle = push & stage_first & ~stage_kill;
+
+    always @(posedge clk) begin
+        for (n = 0; n < NUM_CONTEXTS; n = n + 1) begin
+            if (reset)
+                announce_left[n] <= 48'd0;
+            else if (load_valid & load_scatter & (load_context == n[3:0]))
+                announce_left[n] <= load_left;
+            else if (stage_settle & (stage_context == n[3:0]))
+                announce_left[n] <= stage_covers ? 48'd0 : stage_left - {35'd0, stage_elements};
+        end
+    end
+
+    // Hold two beats with their sideband. The free entry is written whenever the stage may move, so that
+    // the stage valid only moves the pointers and not the wide enables.
+    reg [255:0] beat_data [0:1];
+    reg [1:0]   beat_first;
+    reg [1:0]   beat_last;
+    reg [3:0]   beat_context [0:1];
+    reg [12:0]  beat_elements [0:1];
+    reg [2:0]   beat_offer [0:1];
+    reg [1:0]   beat_drop;
+    reg [1:0]   beat_desc_end;
+    reg [3:0]   beat_mode [0:1];
+
+    always @(posedge clk) begin
+        if (room_q) begin
+            beat_data[write_pointer] <= stage_data;
+            beat_first[write_pointer] <= stage_first;
+            beat_last[write_pointer] <= stage_last;
+            beat_context[write_pointer] <= stage_context;
+            beat_elements[write_pointer] <= stage_span;
+            beat_offer[write_pointer] <= stage_offer;
+            beat_drop[write_pointer] <= stage_kill;
+            beat_desc_end[write_pointer] <= stage_desc_end;
+            beat_mode[write_pointer] <= stage_mode;
+        end
+    end
+
+    wire         head_valid = (beat_count != 2'd0);
+    // Select the data with an inverted copy of the read pointer, so that the wide select does not load
+    // the pointer of the offer logic and synthesis does not merge the two registers
+    wire [255:0] head_data = beat_data[~data_pointer_n];
+
+    // Keep a copy of the head entry's sideband, so that the offer starts from registers and not from a
+    // select by the read pointer. The next head is the entry after a pop, or the stage beat written this
+    // cycle when it lands where the head will be.
+    reg          head_first;
+    reg          head_last;
+    reg  [3:0]   head_context;
+    reg  [12:0]  head_elements;
+    reg  [2:0]   head_offer;
+    reg          head_drop;
+    reg          head_desc_end;
+    reg  [3:0]   head_mode;
+    wire         stay_from_stage = room_q & (write_pointer == read_pointer);
+    wire         pop_from_stage = room_q & (write_pointer != read_pointer);
+    wire [27:0]  stage_fields = {stage_mode, stage_desc_end, stage_kill, stage_first, stage_last, stage_context,
+                                 stage_span, stage_offer};
+    wire [27:0]  head_fields = {head_mode, head_desc_end, head_drop, head_first, head_last, head_context,
+                                head_elements, head_offer};
+    wire [27:0]  entry_fields = {beat_mode[~read_pointer], beat_desc_end[~read_pointer], beat_drop[~read_pointer],
+                                 beat_first[~read_pointer], beat_last[~read_pointer], beat_context[~read_pointer],
+                                 beat_elements[~read_pointer], beat_offer[~read_pointer]};
+    wire [27:0]  stay_fields = stay_from_stage ? stage_fields : head_fields;
+    wire [27:0]  pop_fields = pop_from_stage ? stage_fields : entry_fields;
+    wire         pop_drop = pop_fields[22];
+    wire         pop_first = pop_fields[21];
+    wire [3:0]   pop_context = pop_fields[19:16];
+    wire         pop_exists = (count_kept == 2'd2);
+
+    // Follow the packet at the head
+    reg  [1:0]  mode;
+    reg  [3:0]  packet_context;
+    reg  [12:0] packet_left;
+    reg  [2:0]  packet_offer;
+    reg  [2:0]  packet_group;
+    reg         packet_desc_end;
+    reg  [3:0]  packet_mode;
+    reg         mid_beat;
+
+    // A beat that is partly taken is no longer a first beat
+    wire        start = head_first & ~mid_beat;
+    wire [3:0]  target = start ? head_context : packet_context;
+
+    // Keep registered copies of the start flag, the target, the group size and the descriptor's element
+    // size and kind for the offer, which the iterator's grant depends on. Each is loaded with the value
+    // that the combined form takes next.
+    reg         offer_start;
+    reg  [3:0]  offer_target;
+    reg  [2:0]  offer_size;
+    reg  [3:0]  offer_mode;
+    reg         context_active;
+    reg         context_fence;
+    wire [1:0]  element_size = offer_mode[1:0];
+    wire        walker_indexed = offer_mode[2];
+
+    wire [12:0] remaining = start ? head_elements : packet_left;
     wire [2:0]  group = start ? 3'd0 : packet_group;
+    wire        desc_end = start ? head_desc_end : packet_desc_end;
 
     wire        delivering = head_valid & (offer_start ? context_active : (mode == MODE_DELIVER));
     wire        dropping = head_valid & offer_start & ~context_active & ~context_fence;
@@ -246,69 +326,50 @@ module gse_unpacker #(
 
     assign idrop_valid = dropping;
     assign idrop_context = head_context;
-    assign idrop_count = head_elements;
+    assign idrop_count = head_elements[11:0];
 
-    // Keep the scatter descriptor's count left beside the take
-    // It is loaded from the iterator in the cycle after a fetch and then falls
-    // with each take. The count falls by at most four a cycle, so a flag
-    // registered from its previous value bounds it below 16 and keeps the wide
-    // zero test out of the loop; at a load the flag is formed from the new count.
+    // End the descriptor with the group that takes the last of a covering packet's count. The count is
+    // settled before the packet reaches the head, so the take needs no count of the descriptor's own.
     wire        take;
-    reg         walker_fetched;
-    reg  [47:0] left;
-    reg         few;
-    wire        near = few & (left[3:0] <= {1'b0, offer_size});
-    wire        take_last = near;
-    wire [2:0]  take_number = near ? left[2:0] : offer_size;
+    wire        remaining_ends = (remaining[12:2] == 11'd0) | (remaining == 13'd4);
+    wire        take_last = desc_end & remaining_ends;
+    wire [2:0]  take_number = offer_size;
+    wire [3:0]  idle_target;
 
-    always @(posedge clk) begin
-        if (reset) begin
-            left <= 48'd0;
-            few <= 1'b0;
-        end else begin
-            if (walker_fetched)
-                left <= scatter_left;
-            else if (take)
-                left <= left - {45'd0, take_number};
-            few <= walker_fetched ? ((scatter_left[47:4] == 44'd0) & (scatter_left[3:0] <= 4'd8)) :
-                                    ((left[47:4] == 44'd0) & (left[3:0] <= 4'd8));
-        end
-    end
-
-    // Check the write credits for both possible counts. The group takes the smaller count, and lanes
-    // that suffice for a count suffice for any smaller one, so either check passing is enough and the
-    // near compare stays out of the take.
+    // Check the write credits for the offered count
     wire [3:0]  write_lane_ok;
     wire [3:0]  write_ok_by_count = {&write_lane_ok, &write_lane_ok[2:0], &write_lane_ok[1:0], write_lane_ok[0]};
-    wire [1:0]  near_index = (left[2:0] == 3'd1) ? 2'd0 : (left[2:0] == 3'd2) ? 2'd1 : (left[2:0] == 3'd3) ? 2'd2 : 2'd3;
     wire [1:0]  offer_index = (offer_size == 3'd1) ? 2'd0 : (offer_size == 3'd2) ? 2'd1 : (offer_size == 3'd3) ? 2'd2 : 2'd3;
-    wire        lanes_ok = write_ok_by_count[offer_index] | (few & write_ok_by_count[near_index]);
+    wire        lanes_ok = write_ok_by_count[offer_index];
 
-    // Mirror the iterator's scatter walker and the scatter offsets flags
-    // The walker state loads from the same terms as the iterator's own
-    // registers, so it holds the same values in every cycle, and the take
-    // reads only registers of this unit. Each term crosses the die
-    // in a cycle of its own, and the take crosses to the iterator's registers
-    // in another. The walker's mode is copied from the iterator's registers a
-    // cycle later, which is early enough because no group is taken in the
-    // cycle after a fetch.
-    reg         walker_loaded;
-    reg  [3:0]  walker_context;
-    reg         walker_indexed;
+    // Mirror the iterator's choice of context for its scatter walker
+    // The iterator switches its walker, at the end of a cycle, to the context
+    // given here in the cycle before, so a group is taken only when that is
+    // the offered context. Each term crosses the die in a cycle of its own,
+    // and the take crosses to the iterator's registers in another.
+    reg         iter_valid;
     reg         walker_wide;
-    reg  [1:0]  element_size;
+    reg  [3:0]  iter_target;
+    reg         iter_loaded;
+    reg  [3:0]  iter_served;
+    reg  [4:0]  switch_recent;
+    wire        iter_switch = iter_valid & ~(iter_loaded & (iter_served == iter_target));
+    wire        scatter_ready = iter_valid & (iter_target == offer_target);
+
+    // Track the scatter offsets flags
     reg  [1:0]  ring_moved;
     reg         offsets_ready;
     reg         offsets_pair;
     reg         take_q;
     reg  [2:0]  take_count_q;
     reg         take_last_q;
+    reg         take_indexed_q;
     reg         read_q;
     reg  [2:0]  read_count_q;
     reg  [4:0]  entry;
     reg  [2:0]  lines;
     reg         all_read_q;
-    wire        offsets_take = take_q & walker_indexed;
+    wire        offsets_take = take_q & take_indexed_q;
 
     // Follow the index address unit's count of the scatter offsets
     // A group taken reaches that unit's grant input in the next cycle and reads
@@ -319,8 +380,8 @@ module gse_unpacker #(
     // needs that cycle to give two elements a cycle. The grant comes from the
     // far side of the die, so every test is made with and without it, and the
     // grant only selects. The end of the offsets counts a cycle late, and a
-    // flush of the ring is covered by holding indexed groups in the two
-    // cycles after a walker fetch or an owner decision.
+    // flush of the ring is covered by holding indexed groups after a walker
+    // fetch or switch and after an owner decision.
     wire [2:0]  read_count = read_q ? read_count_q : 3'd0;
     wire [2:0]  line_offset = walker_wide ? {1'b0, entry[1:0]} : entry[2:0];
     wire [3:0]  advanced = {1'b0, line_offset} + {1'b0, read_count};
@@ -365,8 +426,9 @@ module gse_unpacker #(
 
     always @(posedge clk) begin
         if (reset) begin
-            walker_loaded <= 1'b0;
-            walker_fetched <= 1'b0;
+            iter_valid <= 1'b0;
+            iter_loaded <= 1'b0;
+            switch_recent <= 5'd0;
             ring_moved <= 2'b00;
             offsets_ready <= 1'b0;
             offsets_pair <= 1'b0;
@@ -376,13 +438,14 @@ module gse_unpacker #(
             lines <= 3'd0;
             all_read_q <= 1'b0;
         end else begin
-            walker_fetched <= scatter_fetch;
-            ring_moved <= {ring_moved[0], gather_fetch | scatter_fetch | owner_change_next};
-            all_read_q <= ring_all_read;
-            if (scatter_fetch)
-                walker_loaded <= 1'b1;
+            iter_valid <= take ? next_valid : delivering;
+            switch_recent <= {switch_recent[3:0], iter_switch};
+            if (iter_switch)
+                iter_loaded <= 1'b1;
             else if (take_q & take_last_q)
-                walker_loaded <= 1'b0;
+                iter_loaded <= 1'b0;
+            ring_moved <= {ring_moved[0], gather_fetch | owner_change_next};
+            all_read_q <= ring_all_read;
             offsets_ready <= ring_running & (all_read_q | (ring_grant ? ready_granted : ready_held));
             offsets_pair <= ring_running & (all_read_q | (ring_grant ? pair_granted : pair_held));
             take_q <= take;
@@ -397,12 +460,18 @@ module gse_unpacker #(
         end
     end
 
+    // Keep the offset width of the context served, which changes only with a switch that restarts the
+    // ring, so that the count of the lines read does not follow an offer that is not delivered
     always @(posedge clk) begin
-        if (scatter_fetch)
-            walker_context <= scatter_target;
-        walker_indexed <= served_indexed;
-        element_size <= served_size;
-        walker_wide <= served_wide;
+        if (delivering)
+            walker_wide <= offer_mode[3];
+    end
+
+    always @(posedge clk) begin
+        iter_target <= take ? next_context : offer_target;
+        if (iter_switch)
+            iter_served <= iter_target;
+        take_indexed_q <= walker_indexed;
         take_count_q <= take_number;
         take_last_q <= take_last;
         read_count_q <= take_count_q;
@@ -410,18 +479,22 @@ module gse_unpacker #(
 
     // Take the offered group when the permit allows a scatter group in this cycle
     // The iterator works on the take in the next cycle, so every condition is
-    // one that still holds then: its walker holds this context and has had its
-    // fetch cycle, a descriptor that ended with the last take is not taken
-    // again, and an indexed group finds its offsets counted past the group
-    // still on its way. An indexed group is not taken in the two cycles after
-    // a walker fetch or an owner decision of the index fetch unit, because the
-    // ring flushes in the first of them, and the group would reach the window
-    // only after the restart.
+    // one that still holds then: its walker holds this context, because the
+    // context was given to it in the cycle before, a descriptor that ended
+    // with the last take is not taken again, and an indexed group finds its
+    // offsets counted past the group still on its way. An indexed group is not
+    // taken in the two cycles after a gather walker fetch or an owner decision
+    // of the index fetch unit, because the ring flushes in the first of them,
+    // and the group would reach the window only after the restart. Nor is it
+    // taken in a scatter walker switch and the five cycles after, because the
+    // index units see the scatter context leave two cycles after the switch
+    // and come back two cycles later, and the offsets flags describe the ring
+    // of the context left until then.
     reg         permit;
-    wire        walker_ok = walker_loaded & ~walker_fetched & (offer_target == walker_context);
     wire        ended = take_q & take_last_q;
-    wire        offsets_ok = ~walker_indexed | (~(|ring_moved) & (take_q ? offsets_pair : offsets_ready));
-    wire        take_but_offsets = delivering & walker_ok & lanes_ok & ~ended;
+    wire        switch_hold = iter_switch | (|switch_recent);
+    wire        offsets_ok = ~walker_indexed | (~(|ring_moved) & ~switch_hold & (take_q ? offsets_pair : offsets_ready));
+    wire        take_but_offsets = delivering & scatter_ready & lanes_ok & ~ended;
 
     assign take = take_but_offsets & permit & offsets_ok;
     assign take_valid = take;
@@ -453,12 +526,8 @@ module gse_unpacker #(
     wire [2:0]  group_last = (element_size == 2'd0) ? 3'd7 :
                              (element_size == 2'd1) ? 3'd3 :
                              (element_size == 2'd2) ? 3'd1 : 3'd0;
-    // A take is the whole offer unless it ends the descriptor, so the elements run out exactly when at
-    // most four remain or the take ends the descriptor. This keeps the clipped count out of the pop.
-    // For the same reason the count left is formed from the offered size: the two differ only on a take
-    // that ends the descriptor, after which the count is not used.
+    // A take is the whole offer, so the elements run out exactly when at most four remain
     wire [12:0] remaining_next = remaining - {10'd0, offer_size};
-    wire        remaining_ends = (remaining[12:2] == 11'd0) | (remaining == 13'd4) | take_last;
     wire        beat_done = ((group == group_last) & ~head_last) | remaining_ends;
     wire        packet_done = remaining_ends;
 
@@ -484,52 +553,52 @@ module gse_unpacker #(
     assign pop = take ? beat_done : pop_idle;
 
     // Form the next head and offer copies for a take and for no take, and let the take pick last
-    wire [21:0] stay_fields = {stay_drop, stay_first, stay_last, stay_context, stay_elements, stay_offer};
-    wire [21:0] pop_fields = {pop_drop, pop_first, pop_last, pop_context, pop_elements, pop_offer};
-    wire [21:0] taken_fields = beat_done ? pop_fields : stay_fields;
-    wire [21:0] idle_fields = pop_idle ? pop_fields : stay_fields;
+    wire [27:0] taken_fields = beat_done ? pop_fields : stay_fields;
+    wire [27:0] idle_fields = pop_idle ? pop_fields : stay_fields;
 
     always @(posedge clk) begin
-        {head_drop, head_first, head_last, head_context, head_elements, head_offer} <= take ? taken_fields : idle_fields;
+        {head_mode, head_desc_end, head_drop, head_first, head_last, head_context, head_elements, head_offer} <=
+            take ? taken_fields : idle_fields;
     end
 
     wire        taken_start = beat_done & pop_first;
+
+    // Tell the iterator which context its scatter walker must hold for a group taken in the next cycle:
+    // the offered one, or after a take the one offered next. That is the next packet when the take ends
+    // a beat before its first beat and that beat is already held. Otherwise the walker keeps the offered
+    // context, so that a packet for the same context that arrives late costs no cycle.
+    wire        next_known = taken_start & pop_exists & ~pop_drop;
+
+    assign next_valid = delivering;
+    assign next_context = next_known ? pop_context : offer_target;
+
     wire [3:0]  taken_target = taken_start ? pop_context : target;
-    wire [2:0]  taken_size = taken_start ? pop_offer :
+    wire [2:0]  taken_size = taken_start ? pop_fields[2:0] :
                              (remaining_next[12:2] != 11'd0) ? 3'd4 : remaining_next[2:0];
-    wire        idle_start = idle_fields[20] & ~mid_beat;
-    wire [3:0]  idle_target = idle_start ? idle_fields[18:15] : packet_context;
+    wire [3:0]  taken_mode = taken_start ? pop_fields[27:24] : offer_mode;
+    wire        idle_start = idle_fields[21] & ~mid_beat;
     wire [2:0]  idle_size = idle_start ? idle_fields[2:0] : packet_offer;
+    wire [3:0]  idle_mode = idle_start ? idle_fields[27:24] : packet_mode;
+
+    assign idle_target = idle_start ? idle_fields[19:16] : packet_context;
 
     always @(posedge clk) begin
         offer_start <= ~reset & (take ? taken_start : idle_start);
         offer_target <= take ? taken_target : idle_target;
         offer_size <= take ? taken_size : idle_size;
+        offer_mode <= take ? taken_mode : idle_mode;
     end
 
     // Look up the next target's status in the table a cycle ahead
     // The unpacker thus sees each context's status one cycle late. A context that turns active is served
-    // from the next cycle, and the iterator fetches no scatter context in the three cycles after it
-    // works on a descriptor's last group, while the finished context may still look active here. Each candidate
-    // context is looked up before the selects, so that the late first flag of the input only steers.
-    function [1:0] context_status;
-        input [3:0] number;
-        reg   [NUM_CONTEXTS-1:0] select;
-        begin
-            select = context_decode(number);
-            context_status = {|(scatter_fence & select), |(scatter_active & select)};
-        end
-    endfunction
-
-    // A packet marked for dropping looks up as neither active nor fenced
-    wire [1:0] status_head = context_status(head_context);
+    // from the next cycle. Each candidate context is looked up before the selects, so that the late take
+    // only steers. A packet marked for dropping looks up as neither active nor fenced.
+    wire [1:0] status_head = context_status(head_context) & {2{~head_drop}};
     wire [1:0] status_packet = context_status(packet_context);
-    wire [1:0] status_stay = stay_from_input ? status_input : (status_head & {2{~head_drop}});
-    wire [1:0] status_pop = pop_from_input ? status_input : (status_entry & {2{~beat_drop[~read_pointer]}});
-
-    assign status_input = context_status(ing_context);
-    assign status_entry = context_status(beat_context[~read_pointer]);
-    assign stay_drop = stay_from_input ? input_drop : (head_drop | (status_head == 2'b00));
+    wire [1:0] status_stage = context_status(stage_context) & {2{~stage_kill}};
+    wire [1:0] status_entry = context_status(beat_context[~read_pointer]) & {2{~beat_drop[~read_pointer]}};
+    wire [1:0] status_stay = stay_from_stage ? status_stage : status_head;
+    wire [1:0] status_pop = pop_from_stage ? status_stage : status_entry;
     wire [1:0] status_target = start ? status_head : status_packet;
     wire [1:0] status_taken = taken_start ? status_pop : status_target;
     wire [1:0] status_idle_head = pop_idle ? status_pop : status_stay;
@@ -549,6 +618,8 @@ module gse_unpacker #(
             packet_left <= 13'd0;
             packet_offer <= 3'd0;
             packet_group <= 3'd0;
+            packet_desc_end <= 1'b0;
+            packet_mode <= 4'd0;
             mid_beat <= 1'b0;
         end else if (take) begin
             mid_beat <= ~beat_done;
@@ -556,6 +627,8 @@ module gse_unpacker #(
             packet_left <= remaining_next;
             packet_offer <= (remaining_next[12:2] != 11'd0) ? 3'd4 : remaining_next[2:0];
             packet_group <= beat_done ? 3'd0 : group + 3'd1;
+            packet_desc_end <= desc_end;
+            packet_mode <= offer_mode;
             if (head_last & beat_done)
                 mode <= MODE_IDLE;
             else if (packet_done)
@@ -569,7 +642,7 @@ module gse_unpacker #(
         end
     end
 
-    // Capture the group's elements, element k right-aligned in lane k
+        // Capture the group's elements, element k right-aligned in lane k
     wire [255:0] elements;
 
     generate
@@ -690,9 +763,9 @@ module gse_unpacker #(
         end
     endgenerate
 
-    // Meet a fence with every credit home. A group taken in the same cycle is issued after the fence, as are
-    // the rest of a packet already started, so an offered group does not hold the fence.
-    assign fence_met = &credits_full;
+    // Meet a fence with every credit home after this cycle's take. A group that is offered but not taken,
+    // for instance while it waits for its offsets, does not hold the fence.
+    assign fence_met = (&credits_full) & ~take;
 
     // Report short groups, skipped lanes and descriptor ends
     // A void group counts only as short, whatever its addresses would have given.

@@ -17,6 +17,8 @@ module gse_walker (
 
     output reg  [15:0] position0,
     output reg  [15:0] position1,
+    output wire [15:0] stepped_position0,
+    output wire [15:0] stepped_position1,
     output wire [7:0]  step_type
 );
 
@@ -26,12 +28,9 @@ module gse_walker (
     genvar j;
 
     // Keep the row and plane lengths of the loaded descriptor
-    // The lengths are worked out in the cycle after the load, from registered counts, because the
-    // iterator steps a walker no earlier than the third cycle after its load.
+    // The lengths are formed from the load inputs, because either walker can be stepped in the cycle
+    // after its load. Those inputs must come from registers through no more than one table read.
     reg        indexed;
-    reg        loaded_counts;
-    reg [15:0] count0;
-    reg [15:0] count1;
     reg [15:0] last0;
     reg [15:0] last1;
     reg [1:0]  short0;
@@ -40,24 +39,10 @@ module gse_walker (
     always @(posedge clk) begin
         if (load) begin
             indexed <= load_indexed;
-            count0 <= load_count0;
-            count1 <= load_count1;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset)
-            loaded_counts <= 1'b0;
-        else
-            loaded_counts <= load;
-    end
-
-    always @(posedge clk) begin
-        if (loaded_counts) begin
-            last0 <= count0 - 16'd1;
-            last1 <= count1 - 16'd1;
-            short0 <= (count0 < 16'd4) ? count0[1:0] : 2'd0;
-            short1 <= (count1 < 16'd4) ? count1[1:0] : 2'd0;
+            last0 <= load_count0 - 16'd1;
+            last1 <= load_count1 - 16'd1;
+            short0 <= (load_count0 < 16'd4) ? load_count0[1:0] : 2'd0;
+            short1 <= (load_count1 < 16'd4) ? load_count1[1:0] : 2'd0;
         end
     end
 
@@ -233,6 +218,11 @@ module gse_walker (
     // Count indexed elements
     wire [63:0] element_choice = {position1 + 16'd4, position1 + 16'd3, position1 + 16'd2, position1 + 16'd1};
     wire [15:0] element_next = element_choice[16*count_index +: 16];
+
+    // Give the position that a step leaves, for the save of a context that the walker leaves. The step
+    // is applied outside, because a tap behind the step select here takes the register's enable away.
+    assign stepped_position0 = indexed ? position0 : row_next;
+    assign stepped_position1 = indexed ? element_next : plane_next;
 
     // Update the position
     always @(posedge clk) begin
