@@ -175,8 +175,10 @@ module gse_unpacker #(
     reg         stage_last;
     reg [3:0]   stage_context;
     reg [11:0]  stage_count;
+    reg [11:0]  stage_elements;
     reg         stage_drop;
     wire        input_drop = (context_status(ing_context) == 2'b00);
+    wire [11:0] input_elements = {(ing_count == 12'd0) | ing_count[11], ing_count[10:0]};
 
     always @(posedge clk) begin
         if (ready_q) begin
@@ -185,6 +187,7 @@ module gse_unpacker #(
             stage_last <= ing_last;
             stage_context <= ing_context;
             stage_count <= ing_count;
+            stage_elements <= input_elements;
             stage_drop <= input_drop;
         end
     end
@@ -193,39 +196,102 @@ module gse_unpacker #(
     // The packets of a context are settled in arrival order, so a packet takes min(ing_count, elements
     // not announced), and one that finds none is dropped, because the packets ahead of it complete the
     // descriptor before it is reached. A packet that covers the rest ends the descriptor.
-    reg  [47:0] announce_left [0:NUM_CONTEXTS-1];
-    reg  [47:0] stage_left;
-    reg  [3:0]  stage_mode;
-    integer     n;
+    // The stage holds its context's count and flags in registers of its own, so that the settle starts
+    // from flops and not from a select by the stage context. The flags spare the stage a wide zero test.
+    reg  [47:0]             announce_left [0:NUM_CONTEXTS-1];
+    reg  [NUM_CONTEXTS-1:0] announce_none;
+    reg  [NUM_CONTEXTS-1:0] announce_small;
+    reg  [47:0]             stage_left;
+    reg                     stage_none;
+    reg                     stage_small;
+    reg  [3:0]              stage_mode;
+    integer                 n;
 
     always @(*) begin
-        stage_left = 48'd0;
         stage_mode = 4'd0;
         for (n = 0; n < NUM_CONTEXTS; n = n + 1) begin
-            if (stage_context == n[3:0]) begin
-                stage_left = stage_left | announce_left[n];
+            if (stage_context == n[3:0])
                 stage_mode = stage_mode | scatter_mode[4*n +: 4];
+        end
+    end
+
+    // Size the group offered for each outcome in parallel with the compare
+    wire        stage_covers = stage_small & (stage_left[12:0] <= {1'b0, stage_elements});
+    wire        stage_kill = stage_drop | (stage_first & stage_none);
+    wire [12:0] stage_span = stage_kill ? {1'b0, stage_count} : stage_covers ? stage_left[12:0] : {1'b0, stage_elements};
+    wire        stage_desc_end = stage_covers;
+    wire [2:0]  count_offer = (stage_count[11:2] != 10'd0) ? 3'd4 : stage_count[2:0];
+    wire [2:0]  left_offer = (stage_left[12:2] != 11'd0) ? 3'd4 : stage_left[2:0];
+    wire [2:0]  elements_offer = (stage_elements[11:2] != 10'd0) ? 3'd4 : stage_elements[2:0];
+    wire [2:0]  stage_offer = stage_kill ? count_offer : stage_covers ? left_offer : elements_offer;
+    wire        stage_settle = push & stage_first & ~stage_kill;
+
+    // Subtract the settled packet. A packet that does not cover the rest leaves a count above zero.
+    wire [47:0] settle_left = stage_covers ? 48'd0 : stage_left - {36'd0, stage_elements};
+    wire        settle_small = (settle_left[47:13] == 35'd0);
+
+    // Write the table
+    wire        load_enable = load_valid & load_scatter;
+    wire        load_none = (load_left == 48'd0);
+    wire        load_small = (load_left[47:13] == 35'd0);
+
+    always @(posedge clk) begin
+        for (n = 0; n < NUM_CONTEXTS; n = n + 1) begin
+            if (reset) begin
+                announce_left[n] <= 48'd0;
+                announce_none[n] <= 1'b1;
+                announce_small[n] <= 1'b1;
+            end else if (load_enable & (load_context == n[3:0])) begin
+                announce_left[n] <= load_left;
+                announce_none[n] <= load_none;
+                announce_small[n] <= load_small;
+            end else if (stage_settle & (stage_context == n[3:0])) begin
+                announce_left[n] <= settle_left;
+                announce_none[n] <= stage_covers;
+                announce_small[n] <= settle_small;
             end
         end
     end
 
-    wire [12:0] stage_elements = {1'b0, (stage_count == 12'd0) | stage_count[11], stage_count[10:0]};
-    wire        stage_covers = (stage_left[47:13] == 35'd0) & (stage_left[12:0] <= stage_elements);
-    wire        stage_none = (stage_left == 48'd0);
-    wire        stage_kill = stage_drop | (stage_first & stage_none);
-    wire [12:0] stage_span = stage_kill ? {1'b0, stage_count} : stage_covers ? stage_left[12:0] : stage_elements;
-    wire        stage_desc_end = stage_covers;
-    wire [2:0]  stage_offer = (stage_span[12:2] != 11'd0) ? 3'd4 : stage_span[2:0];
-    wire        stage_settle = push & stage_first & ~stage_kill;
+    // Read the arriving context's entry, none for a number beyond the table
+    wire [NUM_CONTEXTS-1:0] arrival_select = context_decode(ing_context);
+    reg  [47:0]             arrival_left;
+
+    always @(*) begin
+        arrival_left = 48'd0;
+        for (n = 0; n < NUM_CONTEXTS; n = n + 1)
+            arrival_left = arrival_left | ({48{arrival_select[n]}} & announce_left[n]);
+    end
+
+    wire        arrival_none = ~|(arrival_select & ~announce_none);
+    wire        arrival_small = ~|(arrival_select & ~announce_small);
+
+    // Load the stage count, taking a load or a settle of the same context in this cycle last
+    // A settle or load writes the table at the end of the cycle in which the stage reads it, so the
+    // stage takes the written value itself. Back-to-back packets of one context depend on it.
+    wire        load_in_table = |context_decode(load_context);
+    wire        load_arrival = load_enable & load_in_table & (load_context == ing_context);
+    wire        load_held = load_enable & load_in_table & (load_context == stage_context);
+    wire        load_bypass = ready_q ? load_arrival : load_held;
+    wire        settle_bypass = stage_settle & (~ready_q | (stage_context == ing_context));
 
     always @(posedge clk) begin
-        for (n = 0; n < NUM_CONTEXTS; n = n + 1) begin
-            if (reset)
-                announce_left[n] <= 48'd0;
-            else if (load_valid & load_scatter & (load_context == n[3:0]))
-                announce_left[n] <= load_left;
-            else if (stage_settle & (stage_context == n[3:0]))
-                announce_left[n] <= stage_covers ? 48'd0 : stage_left - {35'd0, stage_elements};
+        if (reset) begin
+            stage_left <= 48'd0;
+            stage_none <= 1'b1;
+            stage_small <= 1'b1;
+        end else if (load_bypass) begin
+            stage_left <= load_left;
+            stage_none <= load_none;
+            stage_small <= load_small;
+        end else if (settle_bypass) begin
+            stage_left <= settle_left;
+            stage_none <= stage_covers;
+            stage_small <= settle_small;
+        end else if (ready_q) begin
+            stage_left <= arrival_left;
+            stage_none <= arrival_none;
+            stage_small <= arrival_small;
         end
     end
 
