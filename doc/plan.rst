@@ -300,6 +300,46 @@ its own. The iterator registers the take and works on the group in the next
 cycle: it steps the scatter walker, enters the address stages, and keeps a
 gather group out of them in that cycle.
 
+Ingress beats wait one cycle in a port stage before they enter the two-beat
+buffer ahead of the take. There the first beat of each packet is settled
+against the elements that its context has not yet announced. The packet takes
+the smaller of its ``ing_count`` and that remainder, a packet that finds none
+is dropped, and a packet that covers the remainder ends the descriptor. The
+remainders are kept per context, with two flags that spare the stage a wide
+zero test, and the stage holds a registered copy of its own context's entry.
+
+.. list-table:: Port stage count registers
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Content
+   * - ``announce_left``
+     - 48 per context
+     - Elements of the scatter descriptor not yet announced, loaded by a
+       descriptor load and lowered by each settle
+   * - ``announce_none``
+     - 1 per context
+     - Set when ``announce_left`` is zero
+   * - ``announce_small``
+     - 1 per context
+     - Set when bits 47 to 13 of ``announce_left`` are zero
+   * - ``stage_left``, ``stage_none``, ``stage_small``
+     - 48, 1, 1
+     - The entry of the context in the stage
+   * - ``stage_elements``
+     - 12
+     - The packet's element count (2,048 for an ``ing_count`` of zero)
+
+In every cycle in which the ingress stream is ready, the stage registers load
+the entry of ``ing_context`` through a plain select, because the ingress
+inputs arrive 450 ps into the cycle. A descriptor load or a settle of that
+context in the same cycle writes the table only at the end of the cycle, so
+the stage registers take the written value instead, and back-to-back packets
+of one context see each other's settle. The settle therefore compares and
+subtracts registered values, and no path runs from the stage context through
+a select of the table into the size of the offered group.
+
 Gather and scatter still alternate when both are ready. The iterator sends
 ``gather_can``, which is set while a gather group could enter the stages. A
 take in a cycle with ``gather_can`` set withdraws the permit for the next
