@@ -330,8 +330,9 @@
     sb.check_memory("context changes");
   endtask
 
-  // Indexed gather and indexed scatter together, each offset array starting inside a line
-  task automatic split_skewed(int trip_cycles, bit wide, int gather_skew, int scatter_skew);
+  // Indexed gather and indexed scatter together, each offset array starting skew bytes into a line
+  task automatic split_rates(string what, string figure, string check, int trip_cycles, bit wide, int gather_skew,
+                             int scatter_skew, int elements);
     Desc g;
     Desc s;
     IngBeat beats[$];
@@ -347,19 +348,19 @@
     sb.idx_lat_max = trip_cycles - 1;
     sb.idx_limit = trip_cycles + 3;
     sb.ring_restart();
-    g = skewed_indexed(1'b0, 0, 8192, wide, gather_skew);
-    s = skewed_indexed(1'b1, 1, 8192, wide, scatter_skew);
+    g = skewed_indexed(1'b0, 0, elements, wide, gather_skew);
+    s = skewed_indexed(1'b1, 1, elements, wide, scatter_skew);
     sb.submit_gather(g);
     sb.scatter_held(s, 256, beats);
-    sb.release_packets(beats, 32, 0);
-    wait_started(g, "skewed offsets");
-    wait_started(s, "skewed offsets");
+    sb.release_packets(beats, (elements + 255) / 256, 0);
+    wait_started(g, what);
+    wait_started(s, what);
 
     // One window for both directions
     trip = sb.ring_round_trip();
     open = later(sb.indexed_first[0], sb.indexed_first[1]) + 2 * trip + 20;
-    $display("BENCH progress: skewed offsets at L %0d, %0d-bit offsets from byte %0d and %0d of a line: first read at %0d, first write at %0d, window opens at %0d",
-             trip, wide ? 64 : 32, gather_skew, scatter_skew, sb.indexed_first[0], sb.indexed_first[1], open);
+    $display("BENCH progress: %s at L %0d, %0d-bit offsets from byte %0d and %0d of a line: first read at %0d, first write at %0d, window opens at %0d",
+             what, trip, wide ? 64 : 32, gather_skew, scatter_skew, sb.indexed_first[0], sb.indexed_first[1], open);
     while (sb.core_cycle < open)
       @(posedge core_clk);
     gather0 = elements_issued(g);
@@ -368,16 +369,17 @@
     core_wait(2000);
     gather_rate = longint'(elements_issued(g) - gather0) * 1000 / (sb.core_cycle - cycle0);
     scatter_rate = longint'(elements_issued(s) - scatter0) * 1000 / (sb.core_cycle - cycle0);
-    $display("FIGURE skewed_split_gather_L%0d_%0d_elements_per_kcycle %0d", trip, wide ? 64 : 32, gather_rate);
-    $display("FIGURE skewed_split_scatter_L%0d_%0d_elements_per_kcycle %0d", trip, wide ? 64 : 32, scatter_rate);
-    minimum = sb.expectation("skewed_split_rate", 1980, 3960);
+    $display("FIGURE %s_gather_L%0d_%0d_elements_per_kcycle %0d", figure, trip, wide ? 64 : 32, gather_rate);
+    $display("FIGURE %s_scatter_L%0d_%0d_elements_per_kcycle %0d", figure, trip, wide ? 64 : 32, scatter_rate);
+    minimum = sb.expectation(check, 1980, 3960);
     sb.note_check();
     if (g.rd_left == 0 || s.wr_left == 0)
-      sb.fail($sformatf("skewed offsets at L %0d, %0d-bit: a descriptor ended inside the window", trip, wide ? 64 : 32));
+      sb.fail($sformatf("%s at L %0d, %0d-bit offsets from byte %0d and %0d: a descriptor ended inside the window",
+                        what, trip, wide ? 64 : 32, gather_skew, scatter_skew));
     else if (gather_rate < minimum || scatter_rate < minimum)
-      sb.fail($sformatf("skewed offsets at L %0d, %0d-bit: gather %0d and scatter %0d elements per kcycle, below %0d each",
-                        trip, wide ? 64 : 32, gather_rate, scatter_rate, minimum));
-    drain($sformatf("skewed offsets at L %0d", trip), 60000);
+      sb.fail($sformatf("%s at L %0d, %0d-bit offsets from byte %0d and %0d: gather %0d and scatter %0d elements per kcycle, below %0d each",
+                        what, trip, wide ? 64 : 32, gather_skew, scatter_skew, gather_rate, scatter_rate, minimum));
+    drain($sformatf("%s at L %0d", what, trip), 60000);
   endtask
 
   // The gather streams while the scatter wakes for one short packet every 1,400 cycles, both offset arrays
@@ -443,7 +445,8 @@
     sb.idx_limit = trips[0] + 3;
     power_up(40 * core_period_ns);
     foreach (trips[k]) begin
-      split_skewed(trips[k], k < 4, gather_skews[k], scatter_skews[k]);
+      split_rates("skewed offsets", "skewed_split", "skewed_split_rate", trips[k], k < 4, gather_skews[k],
+                  scatter_skews[k], 8192);
       core_wait(2100);
 
       // The start-stop row at L = 52, before the index credits grow past 55
@@ -454,4 +457,25 @@
     end
     sb.idx_limit = 0;
     sb.check_memory("skewed offset arrays");
+  endtask
+
+  // Both directions stream from a core reset. The gather holds both buffers until the scatter's first
+  // indexed write splits them, so the window opens on offsets fetched again after a change of hands.
+  task automatic test_indexed_split_reset();
+    int trips[5] = '{120, 100, 120, 120, 120};
+    int skews[5] = '{0, 0, 8, 16, 24};
+    foreach (trips[k]) begin
+
+      // Hold the index lane to L + 3 credits from the end of reset
+      rate_host(20, 128);
+      sb.idx_cap = 128;
+      sb.idx_lat_min = trips[k] - 1;
+      sb.idx_lat_max = trips[k] - 1;
+      sb.idx_limit = trips[k] + 3;
+      power_up(40 * core_period_ns);
+      split_rates("split from a core reset", $sformatf("reset_split_byte%0d", skews[k]), "reset_split_rate", trips[k],
+                  1'b1, skews[k], skews[k], 16000);
+    end
+    sb.idx_limit = 0;
+    sb.check_memory("split from a core reset");
   endtask

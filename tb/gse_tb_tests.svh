@@ -1971,6 +1971,8 @@
         test_gather_indexed();
         next_case("indexed_skewed");
         test_indexed_skewed();
+        next_case("indexed_split_reset");
+        test_indexed_split_reset();
       end
       "scatter": begin
         test_scatter();
@@ -2001,6 +2003,7 @@
       "egress_short_packets": test_egress_short_packets();
       "gather_context_changes": test_gather_context_changes();
       "indexed_skewed": test_indexed_skewed();
+      "indexed_split_reset": test_indexed_split_reset();
       "scatter_full_count": test_scatter_full_count();
       "scatter_early_drop": test_scatter_early_drop();
       "scatter_short": test_scatter_short();
