@@ -9,18 +9,15 @@ for the chip's aging and thermal monitor. The behaviour at the ports is
 specified on the *Interface* page, and the floorplan and budgets behind it
 are on the *Plan* page.
 
-Run 23 (RTL frozen at 1e6d1bc) passes the sign-off command (``SIGNOFF
-PASS``), and the views are built from its routed database. One target of
-the specification, the clock trunks' share of M6 and M7, is not met, so
-the block is not signed off as a whole. The items still open are listed at
-the end of this page.
+Run 30 (RTL 91bac64) passes the sign-off command (``SIGNOFF PASS``), and the
+views are built from its routed database. The block is not signed off as a
+whole while the items in *Open items* at the end of this page stand.
 
 Outline
 -------
 
-The block is a rectangle of 298.08 x 150.12 um (44,748 um2) in the layout of
-the RTL frozen at 1e6d1bc. Its core is 295.92 x 147.96 um, inset by 1.08 um
-on every side, at a 2:1 aspect ratio.
+The block is a rectangle of 298.08 x 150.12 um (44,748 um2). Its core is
+295.92 x 147.96 um, inset by 1.08 um on every side, at a 2:1 aspect ratio.
 The outline follows from the synthesized area, so take it from the LEF
 abstract of the release you integrate, not from this page. Pin edges, layers
 and the keep-out below hold for the block in its own orientation (R0). A

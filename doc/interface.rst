@@ -61,7 +61,8 @@ Clocks and resets
      - 16
      - Scan chain outputs.
 
-Both clocks must run while either reset is asserted. Outside reset
+Both clocks must run while either reset is asserted. Neither clock may run
+faster than its rated frequency, at which the block is timed. Outside reset
 ``port_clk`` may stop or run slower, and egress then waits. Each reset is sampled
 by its own domain through four register stages, for assertion and for
 release alike. Let edge 1 be the first rising edge of the domain's clock at
@@ -953,11 +954,14 @@ Resets with traffic in flight
      - ``egr_valid`` is low. The crossing FIFO and header queue are
        emptied.
    * - Note
-     - A gather can still complete with ``PORT_RESET`` when the last beat of
-       any of its packets is accepted at edge 1, 2 or 3 of a port reset,
-       because the confirmation had not crossed, even if every later packet
-       was sent. At edges 2 and 3 it always does. A beat accepted before
-       edge 1 is always confirmed.
+     - At the rated clocks the last beat of a packet accepted before edge 1
+       of a port reset is always confirmed, one accepted at edge 1 may not
+       be, and one accepted at edge 2 or 3 never is, so its gather completes
+       with ``PORT_RESET`` even if every later packet was sent. At any
+       clocks, with the beat accepted at port edge e (0 for the edge before
+       edge 1, -1 for the one before that) and D = 3 - e port clock periods,
+       the beat is confirmed when D is at least two core clock periods and
+       never when D is at most one, up to a synchronizer's setup window.
      - Both sides of the crossing hold their pointers at zero while
        either side is in reset, as each side sees it. The minimum reset
        length lets both sides settle before the reset ends.

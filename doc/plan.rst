@@ -325,8 +325,9 @@ the joined ring, wherever the offset array starts in a line. The grant crosses
 the die alone, and every test is formed with and without it, so that the grant
 only selects. No indexed group is taken in the two cycles after a walker fetch
 or after an owner decision of the index fetch unit (see *Index ring*), because
-the ring can flush in the first of them. The scatter write leaves one cycle
-later than before, so a write credit is held one cycle longer.
+the ring can flush in the first of them. The iterator works on a take in the
+cycle after it, so a group taken in cycle 0 has its writes on the host lanes
+in cycle 6, and holds its write credits from cycle 0.
 
 Packer byte offset
 ~~~~~~~~~~~~~~~~~~
@@ -715,7 +716,7 @@ packet's own header fields (number, length, beats, last flag and context)
 ride in the metadata row of its first group, and the packer keeps the route
 and id once a context. The packer's eight-entry queue therefore holds a
 packet only from its opening to the issue of its first group, and the number
-of open packets no longer limits short packets across the read round trip.
+of open packets does not limit short packets across the read round trip.
 
 With the last payload beat of each packet the packer pushes a tail entry
 (context, error counts, last packet of the descriptor). The poison flag goes
