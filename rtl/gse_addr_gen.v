@@ -36,11 +36,7 @@ module gse_addr_gen #(
     output wire [31:0]              cursor_low_data,
     output wire                     cursor_high_valid,
     output wire [3:0]               cursor_high_context,
-    output wire [31:0]              cursor_high_data,
-
-    // Groups that have not yet written their cursor
-    output wire [2:0]               busy_valid,
-    output wire [11:0]              busy_context
+    output wire [31:0]              cursor_high_data
 );
 
     // Lane k sits at cursor + (sum of the first k steps), and the cursor moves by the sum of all the
@@ -392,9 +388,6 @@ module gse_addr_gen #(
     assign cursor_high_valid = s2_valid;
     assign cursor_high_context = s2_context;
     assign cursor_high_data = next_high;
-
-    assign busy_valid = {s2_valid, s1_valid, s0_valid};
-    assign busy_context = {s2_context, s1_context, s0_context};
 
     // Pad to the index address latency
     generate

@@ -224,6 +224,12 @@ module gse_iter #(
     reg          standby_indexed;
     wire         copy_early;
     reg          copy_late;
+    wire         fetch_saved;
+    wire         low_fetched;
+    wire         high_fetched;
+    wire         low_held;
+    wire         high_held;
+    wire         high_copied;
 
     // Take the gather mode from the fetch read, the scatter mode and counts from the switch read
     wire [15:0]  scatter_position0;
@@ -295,20 +301,49 @@ module gse_iter #(
             end
 
             if (d == 0) begin : g_standby
-                // Keep the standby's cursor, steps, counts and positions for the gather walker
-                reg  [63:0]  cursor;
+                // Keep the standby's steps, counts and positions for the gather walker. A context that the
+                // walker left at the edge before is still being saved, so its positions come from the save
+                // registers.
                 reg  [191:0] steps;
                 reg  [15:0]  count1;
                 reg  [15:0]  start_position0;
                 reg  [15:0]  start_position1;
 
                 always @(posedge fetch_clk) begin
-                    cursor <= fetch_cursor;
                     steps <= fetch_vectors;
                     count1 <= fetch_count1;
-                    start_position0 <= fetch_position0;
-                    start_position1 <= fetch_position1;
+                    start_position0 <= fetch_saved ? save_position0[15:0] : fetch_position0;
+                    start_position1 <= fetch_saved ? save_position1[15:0] : fetch_position1;
                 end
+
+                // Keep the standby's cursor halves in step with the table. Groups of a context that the walker
+                // has just left are still in the address stages, so each half takes the write-back of the
+                // standby's context, at the fetch and while the standby is loaded.
+                wire         low_clk;
+                wire         high_clk;
+                reg  [63:0]  cursor;
+
+                gse_icg u_low_icg (
+                    .clk         (clk),
+                    .enable      (fetch_go[d] | low_held),
+                    .test_enable (scan_en),
+                    .reset       (reset),
+                    .gated_clk   (low_clk)
+                );
+
+                gse_icg u_high_icg (
+                    .clk         (clk),
+                    .enable      (fetch_go[d] | high_held),
+                    .test_enable (scan_en),
+                    .reset       (reset),
+                    .gated_clk   (high_clk)
+                );
+
+                always @(posedge low_clk)
+                    cursor[31:0] <= (fetch_go[d] & ~low_fetched) ? fetch_cursor[31:0] : cursor_low_data;
+
+                always @(posedge high_clk)
+                    cursor[63:32] <= (fetch_go[d] & ~high_fetched) ? fetch_cursor[63:32] : cursor_high_data;
 
                 assign walker_load[d] = copy_early;
                 assign walker_indexed[d] = standby_indexed;
@@ -368,7 +403,8 @@ module gse_iter #(
                     running_wide <= wide;
                     running_sign <= sign;
                     running_count0 <= count0;
-                    running_cursor <= cursor;
+                    running_cursor[31:0] <= cursor[31:0];
+                    running_cursor[63:32] <= high_copied ? cursor_high_data : cursor[63:32];
                     running_steps <= steps;
                     running_sums <= {high_sums[95:64], low_sums[95:64], high_sums[63:32], low_sums[63:32],
                                      high_sums[31:0], low_sums[31:0]};
@@ -579,11 +615,8 @@ module gse_iter #(
         end
     end
 
-    // Switch the gather walker to another context, saving the one it leaves. A context whose group has
-    // not yet written its cursor back or whose position is being saved is not fetched, and the walker
-    // takes the step sums from its standby.
-    wire [2:0]  busy_valid;
-    wire [11:0] busy_context;
+    // Switch the gather walker to another context, saving the one it leaves. The walker takes the step
+    // sums from its standby.
     reg  [12:0] packet_left;
     reg  [2:0]  packet_count;
     reg  [3:0]  packet_lanes;
@@ -596,6 +629,9 @@ module gse_iter #(
     // that the table read is steered by registers. A picked context is taken only while it is ready,
     // because a context that has opened its last packet can finish and be loaded again before it is
     // prepared.
+    // A standby that holds the prepared or picked context empties only into the walker, so the request
+    // is formed as if that copy had been made. It is used only once the standby is empty, and the context
+    // that the walker leaves can then be fetched again in the next cycle.
     reg         gather_request;
     reg  [3:0]  gather_target;
     reg         pick_ready;
@@ -612,9 +648,12 @@ module gse_iter #(
     wire [3:0]  ask_prep = compute_open ? pick_context : prep_context;
     wire        ask_pick_valid = pick_move ? pick_found : (pick_valid & pick_ready);
     wire [3:0]  ask_pick = pick_move ? pick_next : pick_context;
-    wire        prep_running = loaded[0] & (served[0] == ask_prep);
+    wire        standby_prep = prep_valid & (prep_context == standby_served);
+    wire        standby_pick = pick_valid & (pick_context == standby_served);
+    wire        walker_stays = loaded[0] & ~(standby_loaded & (standby_prep | standby_pick));
+    wire        prep_running = walker_stays & (served[0] == ask_prep);
     wire        prep_standby = standby_loaded & (standby_served == ask_prep);
-    wire        pick_running = loaded[0] & (served[0] == ask_pick);
+    wire        pick_running = walker_stays & (served[0] == ask_pick);
     wire        pick_standby = standby_loaded & (standby_served == ask_pick);
     wire        ask_for_prep = ask_prep_valid & ~prep_running & ~prep_standby;
     wire        ask_for_pick = ~ask_for_prep & ask_pick_valid & ~pick_running & ~pick_standby;
@@ -632,12 +671,18 @@ module gse_iter #(
     // Fetch only into an empty standby. The standby empties with the first copy, and a fetch then lands
     // at the earliest on the edge of the second copy, which still reads the old values.
     wire        want_fetch = gather_request & ~standby_loaded;
-    wire        target_busy = (busy_valid[0] & (busy_context[3:0] == gather_target)) |
-                              (busy_valid[1] & (busy_context[7:4] == gather_target)) |
-                              (busy_valid[2] & (busy_context[11:8] == gather_target));
-    wire        target_saving = save_valid[0] & (save_context[3:0] == gather_target);
 
     assign fetch_context = gather_target;
+
+    // Take what the table does not hold yet from the save registers and the cursor write-back. The
+    // write-back also keeps a loaded standby current, and reaches the walker in the cycle of the second
+    // copy.
+    assign fetch_saved = save_valid[0] & (save_context[3:0] == gather_target);
+    assign low_fetched = cursor_low_valid & (cursor_low_context == gather_target);
+    assign high_fetched = cursor_high_valid & (cursor_high_context == gather_target);
+    assign low_held = standby_loaded & cursor_low_valid & (cursor_low_context == standby_served);
+    assign high_held = standby_loaded & cursor_high_valid & (cursor_high_context == standby_served);
+    assign high_copied = cursor_high_valid & (cursor_high_context == served[0]);
 
     // Switch the scatter walker to the context of the group that the unpacker offers, at the edge after
     // which that group is granted. The unpacker gives the offer and the one that follows a take, and the
@@ -691,14 +736,14 @@ module gse_iter #(
     end
 
     // Start a gather fetch from the registered request, and a scatter switch from its own table read
-    assign fetch_go[0] = want_fetch & ~target_busy & ~target_saving;
+    assign fetch_go[0] = want_fetch;
     assign fetch_go[1] = scatter_switch;
 
     // Save the position of the context that a walker leaves one cycle later, so that the grant does not
     // reach the table in its own cycle. Either walker can leave a context with the step of its last
     // group, so the position after that step is saved, and a descriptor that ends there is not saved.
-    // A gather context is fetched again only after its save has landed, and the scatter walker takes a
-    // context saved at the edge before from the save registers.
+    // A context fetched or switched to in the cycle after its save takes its positions from the save
+    // registers.
     wire        save_gather;
 
     always @(posedge clk) begin
@@ -776,8 +821,6 @@ module gse_iter #(
     // context is indexed, the copy waits for the packet end and the walker then waits two cycles, as
     // after a fetch, because the index units read the old mode in the cycle after a grant and restart
     // on a change of the served context.
-    wire        standby_prep = prep_valid & (prep_context == standby_served);
-    wire        standby_pick = pick_valid & (pick_context == standby_served);
     wire        standby_next = standby_loaded & (standby_prep | (compute_open & standby_pick));
     wire        copy_indexed = standby_indexed | (loaded[0] & mode_indexed[0]);
     wire        copy_at_grant = standby_next & ~copy_indexed & ~packet_empty & packet_last;
@@ -937,9 +980,7 @@ module gse_iter #(
         .cursor_low_data     (cursor_low_data),
         .cursor_high_valid   (cursor_high_valid),
         .cursor_high_context (cursor_high_context),
-        .cursor_high_data    (cursor_high_data),
-        .busy_valid          (busy_valid),
-        .busy_context        (busy_context)
+        .cursor_high_data    (cursor_high_data)
     );
 
     // Send indexed groups to the index address unit
