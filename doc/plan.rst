@@ -268,6 +268,26 @@ split into halves with a registered carry. The strided address stages are
 padded to the latency of the indexed path, so that both kinds of group reach
 the tracker and the unpacker in reservation order.
 
+The gather walker serves one context. While its packet runs, a standby
+register set is fetched from the context table for the context of the next
+packet. At the end of the packet the walker takes over the standby in two
+copies: the fields that a grant uses at the edge that ends the last grant, and
+the fields that the address stages read one edge later, under a clock gate. The
+next packet's first group is therefore granted in the next cycle. The scatter
+walker switches at the edge after its last grant and picks its start cursor by
+context in the address stages.
+
+The standby is requested as if the walker had already taken over a standby
+that holds the next packet's context. A context that the walker has just left
+can therefore be fetched again in the next cycle, before its saved positions
+and the cursor write-back of its last groups have reached the table. This is
+the case whenever a context returns after one short packet of another. The fetch then takes the positions from the save
+registers and each cursor half from the write-back in the same cycle, and a
+loaded standby takes every later write-back of its context. The second copy
+takes the high cursor half from the write-back when the last group of the
+copied context writes it back on that edge. All of these selects are decoded
+from registers.
+
 Tracker credit check and slot allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
