@@ -316,12 +316,12 @@ flags for the next group and for the next two groups. Its count of lines in
 the window equals that unit's in every cycle. A line counts in the cycle of
 its read grant, because the line reaches the window a cycle before the group
 that the flag allows. The offsets loop, from a take through the line that
-replaces the one it used to the next take, is then four cycles. A group of
-four offsets that starts inside a line reads two lines, so each direction of a
-split ring holds three lines in the window, and the owner of a joined ring
-four. The third line is read from the macro while a group reads the other two.
-That keeps two elements a cycle for each direction of a split ring and four in
-the joined ring, wherever the offset array starts in a line. The grant crosses
+replaces the one it used to the next take, is then four cycles. Each
+direction of a split ring holds two or three lines in the window, by where its
+next group starts in its line, and the owner of a joined ring four (see
+*Indexed element path*). That keeps two elements a cycle for each direction of
+a split ring and four in the joined ring, wherever the offset array starts in
+a line. The grant crosses
 the die alone, and every test is formed with and without it, so that the grant
 only selects. No indexed group is taken in the two cycles after a walker fetch
 or after an owner decision of the index fetch unit (see *Index ring*), because
@@ -383,6 +383,18 @@ and the direction of the group granted, so that neither the iterator's walker
 mode nor the entry counters reach the window in the read cycle. A misaligned
 element keeps its place in the group and sends no read. The tracker returns
 its reserved credit and marks the lane done with zero data.
+
+A direction of a split ring holds up to three lines in the window while its
+next group starts inside a line, and up to two while it starts on one. A group
+of four 64-bit offsets that starts inside a line reads two lines, and the third
+is read from the macro while the group reads them. A group that starts on a
+line reads one, and a third line would let the direction take a line in every
+cycle that the other direction leaves free, faster than its 64 rows refill at
+L = 120. The rows freed in such a burst are requested again at once, so a
+round trip later the lines return in a burst with a gap behind it, which the
+other direction fills with a burst of its own, and the two directions would
+pass gaps back and forth every round trip. Where the next group starts comes
+from the entry counter, so only the compare of the line count is late.
 
 Index ring
 ~~~~~~~~~~

@@ -99,7 +99,15 @@ module gse_idx_addr (
       wire [2:0] lines_after = lines + {2'd0, ring_grant[d]} - {2'd0, line_done};
       wire [2:0] lines_next = ring_running[d] ? lines_after : 3'd0;
 
-      assign ring_room_next[d] = lines_next < (ring_split_next ? 3'd3 : 3'd4);
+      // Read one line beyond those that the next group reads
+      // A split direction whose groups start on a line holds two lines. With
+      // a third it would take a line every cycle while the other direction is
+      // idle, faster than its 64 rows refill, and its lines would then return
+      // in bursts with gaps between them, one round trip apart.
+      wire inside_line = |line_offset;
+      wire room_split = inside_line ? (lines_next < 3'd3) : (lines_next < 3'd2);
+
+      assign ring_room_next[d] = ring_split_next ? room_split : (lines_next < 3'd4);
       assign load_pending[d] = load_q;
       assign load_slot[3*d +: 3] = load_slot_q;
 
