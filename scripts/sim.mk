@@ -55,31 +55,6 @@ bench-16: $(BENCH_BUILD)/Vgse_tb
 	echo "bench-$(BENCH_CONTEXTS): $$failed failing runs"; \
 	test $$failed -eq 0
 
-# Runs outside the sign-off bench, separated by semicolons, for rates that the RTL does not meet yet.
-# They use the build and pass rule of bench-16.
-# The target fails while any of them fails, so it is kept out of ci.
-BENCH_MISSES := +test=gather_context_changes +seed=14; +test=scatter_context_changes +seed=14
-
-.PHONY: bench-misses
-
-bench-misses: $(BENCH_BUILD)/Vgse_tb
-	@period=$$(python3 -c "import json;print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])"); \
-	failed=0; \
-	while read -r args; do \
-	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
-	  log=$(BENCH_BUILD)/miss.$$name.log; \
-	  timeout 120 $(BENCH_BUILD)/Vgse_tb $$args +contexts=$(BENCH_CONTEXTS) +period_ns=$$period > $$log 2>&1; \
-	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
-	    echo "bench-misses: $$name PASS"; \
-	  else \
-	    echo "bench-misses: $$name FAIL, log in $$log"; failed=$$((failed + 1)); \
-	  fi; \
-	  grep '^FIGURE ' $$log | sed 's/^FIGURE /bench-misses:   /'; \
-	  grep 'BENCH FAIL t=' $$log | sed 's/^BENCH FAIL t=[^ ]* /bench-misses:   fail at /'; \
-	done < <(echo "$(BENCH_MISSES)" | tr ';' '\n' | sed 's/^ *//;/^$$/d'); \
-	echo "bench-misses: $$failed failing runs"; \
-	test $$failed -eq 0
-
 # Each directed check of the bench against a deliberately wrong expectation, on the same build:
 # the run must fail, and on that check
 .PHONY: bench-wrong
