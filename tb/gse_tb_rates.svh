@@ -257,7 +257,9 @@
         if (c == 0)
           first = d;
       end
-      measure_egress(figure, first, 1000, 2000, sb.expectation(expected, ceiling * 99 / 100, 4001));
+      // Set the wrong expectation above 4,256, because the 64 beats of the crossing FIFO can add 256 elements
+      // per kcycle to a 2,000-cycle window on top of four a cycle
+      measure_egress(figure, first, 1000, 2000, sb.expectation(expected, ceiling * 99 / 100, 4300));
       drain($sformatf("%s gather contexts, %0d-beat packets", turns_word(turns), beats), 40000);
     end
   endtask

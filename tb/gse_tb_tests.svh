@@ -1966,6 +1966,8 @@
         test_gather_strided();
         next_case("egress_short_packets");
         test_egress_short_packets();
+        next_case("gather_context_changes");
+        test_gather_context_changes();
       end
       "gather_indexed": begin
         test_gather_indexed();
@@ -1982,6 +1984,8 @@
         test_scatter_early_drop();
         next_case("scatter_short");
         test_scatter_short();
+        next_case("scatter_context_changes");
+        test_scatter_context_changes();
       end
       "commands": test_commands();
       "concurrency": test_concurrency();
@@ -2007,12 +2011,12 @@
       "scatter_full_count": test_scatter_full_count();
       "scatter_early_drop": test_scatter_early_drop();
       "scatter_short": test_scatter_short();
+      "scatter_context_changes": test_scatter_context_changes();
       "egress_core_reset": test_egress_core_reset();
       "fence_beside_scatter": test_fence_beside_scatter();
 
-      // Both context cases, and the scatter one that the context-change rate does not yet meet
+      // Four gather and four scatter contexts in turn, in one run
       "context_changes": test_context_changes();
-      "scatter_context_changes": test_scatter_context_changes();
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
   endtask
