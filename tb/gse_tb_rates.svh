@@ -382,13 +382,15 @@
     drain($sformatf("%s at L %0d", what, trip), 60000);
   endtask
 
-  // The gather streams while the scatter wakes for one short packet every 1,400 cycles, both offset arrays
-  // starting inside a line. Over whole periods of the scatter the gather keeps 2 x (1,024 - R) / (1,024 + R)
-  // elements a cycle, R = 2L + 12.
-  task automatic heartbeat_skewed(int trip_cycles);
+  // The gather streams while the scatter wakes for one short packet every 1,400 cycles, each offset array
+  // starting its own number of bytes into a line. Over whole periods of the scatter the gather keeps
+  // 2 x (1,024 - R) / (1,024 + R) elements a cycle, R = 2L + 12.
+  task automatic heartbeat_rates(string what, string figure, string check, int trip_cycles, int gather_skew,
+                                 int scatter_skew);
     Desc g;
     Desc s;
     IngBeat beats[$];
+    string where;
     longint start;
     longint elements;
     longint cycles;
@@ -399,11 +401,11 @@
     sb.idx_lat_max = trip_cycles - 1;
     sb.idx_limit = trip_cycles + 3;
     sb.ring_restart();
-    g = skewed_indexed(1'b0, 2, 16384, 1'b1, 8);
-    s = skewed_indexed(1'b1, 3, 4 * 16, 1'b1, 24);
+    g = skewed_indexed(1'b0, 2, 16384, 1'b1, gather_skew);
+    s = skewed_indexed(1'b1, 3, 4 * 16, 1'b1, scatter_skew);
     sb.submit_gather(g);
     sb.scatter_held(s, 16, beats);
-    wait_started(g, "skewed heartbeat");
+    wait_started(g, what);
     for (int p = 0; p < 4; p++)
       sb.release_packets(beats, 1, g.first_req_cycle + 400 + p * 1400);
     start = sb.core_cycle;
@@ -412,26 +414,27 @@
 
     // Average over the three whole periods between the scatter's first writes
     trip = sb.ring_round_trip();
+    where = $sformatf("%s at L %0d, offsets from byte %0d and %0d", what, trip, gather_skew, scatter_skew);
     sb.note_check();
     if (sb.scatter_first_cycles.size() < 4) begin
-      sb.fail($sformatf("skewed heartbeat: %0d first scatter writes, expected 4", sb.scatter_first_cycles.size()));
+      sb.fail($sformatf("%s: %0d first scatter writes, expected 4", where, sb.scatter_first_cycles.size()));
     end else begin
       elements = sb.scatter_first_reads[3] - sb.scatter_first_reads[0];
       cycles = sb.scatter_first_cycles[3] - sb.scatter_first_cycles[0];
       rate = elements * 1000 / cycles;
-      floor_rate = sb.expectation("skewed_heartbeat_floor", 2000 * (1024 - (2 * trip + 12)) / (1024 + 2 * trip + 12), 3960);
-      $display("FIGURE skewed_heartbeat_gather_L%0d_elements_per_kcycle %0d", trip, rate);
-      $display("BENCH progress: skewed heartbeat: first writes at %0d, %0d, %0d, %0d, L %0d, floor %0d",
-               sb.scatter_first_cycles[0], sb.scatter_first_cycles[1], sb.scatter_first_cycles[2],
-               sb.scatter_first_cycles[3], trip, floor_rate);
+      floor_rate = sb.expectation(check, 2000 * (1024 - (2 * trip + 12)) / (1024 + 2 * trip + 12), 3960);
+      $display("FIGURE %s_gather_L%0d_elements_per_kcycle %0d", figure, trip, rate);
+      $display("BENCH progress: %s: first writes at %0d, %0d, %0d, %0d, gather %0d elements in %0d cycles, floor %0d",
+               where, sb.scatter_first_cycles[0], sb.scatter_first_cycles[1], sb.scatter_first_cycles[2],
+               sb.scatter_first_cycles[3], elements, cycles, floor_rate);
       if (g.rd_left == 0)
-        sb.fail("skewed heartbeat: the gather ended inside the periods");
+        sb.fail($sformatf("%s: the gather ended inside the periods", where));
       else if (elements * 1000 * (1024 + 2 * trip + 12) < longint'(2000) * (1024 - (2 * trip + 12)) * cycles ||
                rate < floor_rate)
-        sb.fail($sformatf("skewed heartbeat: gather %0d elements per kcycle over whole scatter periods, below %0d", rate,
+        sb.fail($sformatf("%s: gather %0d elements per kcycle over whole scatter periods, below %0d", where, rate,
                           floor_rate));
     end
-    drain("skewed heartbeat", 60000);
+    drain(where, 60000);
   endtask
 
   task automatic test_indexed_skewed();
@@ -451,7 +454,17 @@
 
       // The start-stop row at L = 52, before the index credits grow past 55
       if (trips[k] == 40) begin
-        heartbeat_skewed(52);
+        heartbeat_rates("skewed heartbeat", "skewed_heartbeat", "skewed_heartbeat_floor", 52, 8, 24);
+        core_wait(2100);
+        heartbeat_rates("aligned heartbeat", "aligned_heartbeat", "aligned_heartbeat_floor", 52, 0, 0);
+        core_wait(2100);
+      end
+
+      // The start-stop row at the longest round trip of 64-bit offsets
+      if (trips[k] == 120 && k < 4) begin
+        heartbeat_rates("aligned heartbeat", "aligned_heartbeat", "aligned_heartbeat_floor", 120, 0, 0);
+        core_wait(2100);
+        heartbeat_rates("skewed heartbeat", "skewed_heartbeat", "skewed_heartbeat_floor", 120, 8, 24);
         core_wait(2100);
       end
     end
