@@ -281,8 +281,8 @@ The standby is requested as if the walker had already taken over a standby
 that holds the next packet's context. A context that the walker has just left
 can therefore be fetched again in the next cycle, before its saved positions
 and the cursor write-back of its last groups have reached the table. This is
-the case whenever a context returns after one short packet of another. The fetch then takes the positions from the save
-registers and each cursor half from the write-back in the same cycle, and a
+the case whenever a context returns after one short packet of another. The
+fetch then takes the positions from the save registers and each cursor half from the write-back in the same cycle, and a
 loaded standby takes every later write-back of its context. The second copy
 takes the high cursor half from the write-back when the last group of the
 copied context writes it back on that edge. All of these selects are decoded
@@ -381,9 +381,8 @@ direction of a split ring holds two or three lines in the window, by where its
 next group starts in its line, and the owner of a joined ring four (see
 *Indexed element path*). That keeps two elements a cycle for each direction of
 a split ring and four in the joined ring, wherever the offset array starts in
-a line. The grant crosses
-the die alone, and every test is formed with and without it, so that the grant
-only selects. No indexed group is taken in the two cycles after a walker fetch
+a line. The grant crosses the die alone, and every test is formed with and
+without it, so that the grant only selects. No indexed group is taken in the two cycles after a walker fetch
 or after an owner decision of the index fetch unit (see *Index ring*), because
 the ring can flush in the first of them. The iterator works on a take in the
 cycle after it, so a group taken in cycle 0 has its writes on the host lanes
