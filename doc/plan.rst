@@ -383,11 +383,15 @@ next group starts in its line, and the owner of a joined ring four (see
 a split ring and four in the joined ring, wherever the offset array starts in
 a line. The grant crosses
 the die alone, and every test is formed with and without it, so that the grant
-only selects. No indexed group is taken in the two cycles after a walker fetch
-or after an owner decision of the index fetch unit (see *Index ring*), because
-the ring can flush in the first of them. The iterator works on a take in the
-cycle after it, so a group taken in cycle 0 has its writes on the host lanes
-in cycle 6, and holds its write credits from cycle 0.
+only selects. No indexed group is taken in the two cycles after a gather
+change of context that restarts the index units (``gather_fetch``) or after an
+owner decision of the index fetch unit (see *Index ring*), because the ring
+can flush in the first of them. Nor is one taken in the cycle of a scatter
+walker switch and the five cycles after it, because the index units see the
+scatter context leave two cycles after the switch and return two cycles later.
+The iterator works on a take in the cycle after it, so a group taken in cycle
+0 has its writes on the host lanes in cycle 6, and holds its write credits
+from cycle 0.
 
 Packer byte offset
 ~~~~~~~~~~~~~~~~~~
@@ -501,9 +505,10 @@ take, since the scatter take is decided there. Each registers its own.
        its load. That context has an open packet. The tracker's tail slot is
        free. Every read lane of the group holds a credit.
    * - Scatter
-     - The walker holds an indexed context and is past the two cycles after
-       its load. The unpacker offers a group of that context. Every write
-       lane of the group holds a credit.
+     - The unpacker offers a group of an indexed context. The walker holds
+       that context or switches to it at the end of the cycle. The group does
+       not follow the last take of its descriptor. Every write lane of the
+       group holds a credit.
 
 No term depends on the ring, so a parked direction demands exactly as an
 owner does. A gather held back by egress fills its tracker slots or cannot
@@ -620,6 +625,17 @@ parity of its macro, and is not chosen among the free rows. It can therefore
 wait for a line that either direction requested before the change, so every
 bound below uses R = 2L + 12. At L = 120, R is 252 core cycles.
 
+R holds only while each macro receives a response at most every other cycle,
+because a response for a macro forces the line queued for that macro into it
+ahead of a read. In the joined ring a restart's lines alternate between the
+macros, so a host that answers in request order keeps to this. In the split
+ring a direction requests its lines back to back whenever the other direction
+requests none, they return to its one macro in consecutive cycles, and its
+first read waits for the last of them, up to 63 cycles beyond R. A host that
+returns one macro's lines together has the same effect in the joined ring.
+At L = 60 a scatter restart in the split ring measured 123 cycles to its first
+read grant, 52 cycles beyond its L + 11.
+
 The bounds need four index credits, for the first two lines of each
 direction. Every line discarded at a change returns its credit within L of
 the change, which is also when its row is free again, so a restart's first
@@ -655,20 +671,46 @@ up to 500.
        join for it
      - 2
 
-In the last row the context restart starts four cycles before the join, and
-it presents no line before the join discards it. The two therefore cost one R
-from the demand.
+In the last row a gather's context restart starts four cycles before the
+join, and it presents no line before the join discards it. A scatter's join is
+decided in the cycle of its demand, three cycles before its context reaches
+the index units, and starts nothing, because the direction is served by no
+context in between. Either way the two cost one restart, which for a scatter
+counts from two cycles after its demand (see *Scatter packet start*).
 
-**Scatter packet start.** The first element write of an indexed scatter
-packet follows the acceptance of its first beat by at most 8 cycles until the
-scatter demands the ring (offer, up to four cycles behind a gather fetch,
-walker load, the two cycles after it), by k restarts of R, and by the 7
-cycles from the first row's read grant to ``host_wr_valid``. Those are the 6
-of *Indexed element path* and the take, which the unpacker makes a cycle
-before the iterator works on it (see *Scatter take*). That is 2L + 27 for one
-restart and 6L + 51 for three, which the interface specification rounds up to
-2L + 32 and 6L + 56.
-Without an indexed gather a packet waits for one R from its demand: its
+**Scatter packet start.** Count the cycle in which the first beat of an
+indexed scatter packet is accepted as cycle 0. The beat waits in the port
+stage in cycle 1 and is offered from the two-beat buffer in cycle 2. In cycle
+3 the iterator switches the scatter walker to the packet's context, and the
+unpacker registers the demand for cycle 4, since the offer lacks only its
+offsets. The context reaches the index units in cycle 7, after the two settle
+cycles of the switch, which is where a restart flushes when its demand is
+registered in cycle 6. The restart that serves the packet therefore counts
+from cycle 6, and the read of the last line that the first group needs is
+granted by cycle 5 + R. That includes the second line of a group that starts
+inside a line, which is requested one or two cycles after the first and read
+at most two cycles after it. A gather has no term before the demand, because
+the scatter walker reads its context from a table port of its own.
+
+The take follows the grant in the next cycle, or up to two cycles later when a
+gather change of context holds indexed takes (see *Scatter take*), and
+``host_wr_valid`` rises six cycles after the take. A later restart must be
+decided by the cycle before the take, so each adds at most R + 1. The first
+element write therefore leaves by cycle kR + k + 13 after k restarts, which is
+2L + 26 for one restart and 6L + 52 for three. At L = 60 the testbench
+measured 83 cycles for a packet of a new context alone, exactly L + 23 from
+the count above, and 84 when its first group needed two lines.
+
+These totals assume that every restart keeps to R. The 2L + 32 of the
+interface specification is met with 6 cycles to spare in the joined ring that
+such a packet gets, for a host that answers in request order. A restart in the
+split ring can wait up to 63 cycles beyond R (see *Restart*), and two of the
+three restarts above are in the split ring, so the worst case is 6L + 178,
+which exceeds the interface specification's 6L + 56. At L = 60 a packet of a new scatter context in the
+split ring, while the gather requested no lines, measured 135 cycles, within
+6L + 56 only because L is large against the 52 cycles lost.
+
+Without an indexed gather a packet waits for one restart: its
 context restart, the join for it, or both in the split ring that neither
 wants. The gather's want outlasts its last demand by at most 2,048
 cycles, 1,024 from its count and 1,024 more if a split loads the count
@@ -737,11 +779,12 @@ alternate between the directions, so each takes at most one group every second
 cycle, two elements a cycle. With 64-bit offsets that is one row every second
 cycle, which one single-port macro supplies with a write in each cycle
 between. Its 64 rows last 128 cycles, so the split ring holds that rate for
-the same round trips as the joined one. Both restarts of a split end within R
-of the later direction's demand. That direction's first request or write
-comes no earlier than 18 cycles after its demand (three to the change, four
-restart cycles, the request, a round trip of one cycle, three to the read
-grant and six to the lane), so a window that starts 2L + 20 cycles after it
+the same round trips as the joined one. Both restarts of a split end within
+R + 2 of the later direction's demand while each keeps to R, the 2 being the
+cycles by which a scatter's context follows its demand. That direction's first
+request or write comes no earlier than 18 cycles after its demand (three to
+the change, four restart cycles, the request, a round trip of one cycle, three
+to the read grant and six to the lane), so a window that starts 2L + 20 cycles after it
 starts after both restarts have ended.
 
 .. list-table:: Indexed rate of each direction
