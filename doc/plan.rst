@@ -633,8 +633,8 @@ ring a direction requests its lines back to back whenever the other direction
 requests none, they return to its one macro in consecutive cycles, and its
 first read waits for the last of them, up to 63 cycles beyond R. A host that
 returns one macro's lines together has the same effect in the joined ring.
-At L = 60 a scatter restart in the split ring measured 123 cycles to its first
-read grant, 52 cycles beyond its L + 11.
+In a simulation at L = 60 a scatter restart in the split ring took 123 cycles
+to its first read grant, 52 cycles beyond its L + 11.
 
 The bounds need four index credits, for the first two lines of each
 direction. Every line discarded at a change returns its credit within L of
@@ -697,18 +697,19 @@ gather change of context holds indexed takes (see *Scatter take*), and
 ``host_wr_valid`` rises six cycles after the take. A later restart must be
 decided by the cycle before the take, so each adds at most R + 1. The first
 element write therefore leaves by cycle kR + k + 13 after k restarts, which is
-2L + 26 for one restart and 6L + 52 for three. At L = 60 the testbench
-measured 83 cycles for a packet of a new context alone, exactly L + 23 from
-the count above, and 84 when its first group needed two lines.
+2L + 26 for one restart and 6L + 52 for three. In a simulation at L = 60 a
+packet of a new context alone took 83 cycles, exactly L + 23 from the count
+above, and 84 when its first group needed two lines.
 
 These totals assume that every restart keeps to R. The 2L + 32 of the
 interface specification is met with 6 cycles to spare in the joined ring that
 such a packet gets, for a host that answers in request order. A restart in the
 split ring can wait up to 63 cycles beyond R (see *Restart*), and two of the
 three restarts above are in the split ring, so the worst case is 6L + 178,
-which exceeds the interface specification's 6L + 56. At L = 60 a packet of a new scatter context in the
-split ring, while the gather requested no lines, measured 135 cycles, within
-6L + 56 only because L is large against the 52 cycles lost.
+which exceeds the interface specification's 6L + 56. In the same simulation
+a packet of a new scatter context in the split ring, while the gather
+requested no lines, took 135 cycles, 52 of them spent waiting behind its own
+line writes.
 
 Without an indexed gather a packet waits for one restart: its
 context restart, the join for it, or both in the split ring that neither
@@ -784,8 +785,8 @@ R + 2 of the later direction's demand while each keeps to R, the 2 being the
 cycles by which a scatter's context follows its demand. That direction's first
 request or write comes no earlier than 18 cycles after its demand (three to
 the change, four restart cycles, the request, a round trip of one cycle, three
-to the read grant and six to the lane), so a window that starts 2L + 20 cycles after it
-starts after both restarts have ended.
+to the read grant and six to the lane), so a window that starts 2L + 20
+cycles after it starts after both restarts have ended.
 
 .. list-table:: Indexed rate of each direction
    :header-rows: 1
