@@ -282,11 +282,11 @@ that holds the next packet's context. A context that the walker has just left
 can therefore be fetched again in the next cycle, before its saved positions
 and the cursor write-back of its last groups have reached the table. This is
 the case whenever a context returns after one short packet of another. The
-fetch then takes the positions from the save registers and each cursor half from the write-back in the same cycle, and a
-loaded standby takes every later write-back of its context. The second copy
-takes the high cursor half from the write-back when the last group of the
-copied context writes it back on that edge. All of these selects are decoded
-from registers.
+fetch then takes the positions from the save registers and each cursor half
+from the write-back in the same cycle, and a loaded standby takes every later
+write-back of its context. The second copy takes the high cursor half from the
+write-back when the last group of the copied context writes it back on that
+edge. All of these selects are decoded from registers.
 
 Tracker credit check and slot allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
