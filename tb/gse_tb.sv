@@ -256,6 +256,7 @@ module gse_tb;
   endtask
 
   `include "tb/gse_tb_rates.svh"
+  `include "tb/gse_tb_turns.svh"
   `include "tb/gse_tb_tests.svh"
   `include "tb/gse_tb_faults.svh"
 

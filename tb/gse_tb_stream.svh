@@ -384,6 +384,11 @@
   bit     rr_check = 1'b0;
   int     rr_last_ctx = -1;
 
+  // Egress packets in arrival order, kept while a case watches the turns of gather contexts
+  bit     turn_watch = 1'b0;
+  Desc    turn_desc[$];
+  int     turn_packet[$];
+
   function bit core_in_reset_view();
     return core_low_edges > 0 || core_high_edges <= 4;
   endfunction
@@ -453,6 +458,10 @@
     fab_desc = d;
     fab_poison = packet_poisoned(d, p);
     d.next_pkt = p + 1;
+    if (turn_watch) begin
+      turn_desc.push_back(d);
+      turn_packet.push_back(p);
+    end
   endfunction
 
   function void fabric_payload(bit [255:0] data, bit last, bit error);

@@ -1968,6 +1968,8 @@
         test_egress_short_packets();
         next_case("gather_context_changes");
         test_gather_context_changes();
+        next_case("gather_turns_4g");
+        test_gather_turns_4g();
       end
       "gather_indexed": begin
         test_gather_indexed();
@@ -2006,6 +2008,7 @@
       // Each case alone
       "egress_short_packets": test_egress_short_packets();
       "gather_context_changes": test_gather_context_changes();
+      "gather_turns_4g": test_gather_turns_4g();
       "indexed_skewed": test_indexed_skewed();
       "indexed_split_reset": test_indexed_split_reset();
       "scatter_full_count": test_scatter_full_count();
