@@ -230,68 +230,86 @@ module gse_unpacker #(
     wire [47:0] settle_left = stage_covers ? 48'd0 : stage_left - {36'd0, stage_elements};
     wire        settle_small = (settle_left[47:13] == 35'd0);
 
-    // Write the table
+    // Decode a descriptor load
     wire        load_enable = load_valid & load_scatter;
     wire        load_none = (load_left == 48'd0);
     wire        load_small = (load_left[47:13] == 35'd0);
 
+    // Form each entry as it stands after this edge, a load ahead of a settle
+    reg  [47:0]             next_left [0:NUM_CONTEXTS-1];
+    reg  [NUM_CONTEXTS-1:0] next_none;
+    reg  [NUM_CONTEXTS-1:0] next_small;
+
+    always @(*) begin
+        for (n = 0; n < NUM_CONTEXTS; n = n + 1) begin
+            if (load_enable & (load_context == n[3:0])) begin
+                next_left[n] = load_left;
+                next_none[n] = load_none;
+                next_small[n] = load_small;
+            end else if (stage_settle & (stage_context == n[3:0])) begin
+                next_left[n] = settle_left;
+                next_none[n] = stage_covers;
+                next_small[n] = settle_small;
+            end else begin
+                next_left[n] = announce_left[n];
+                next_none[n] = announce_none[n];
+                next_small[n] = announce_small[n];
+            end
+        end
+    end
+
+    // Write the table
     always @(posedge clk) begin
         for (n = 0; n < NUM_CONTEXTS; n = n + 1) begin
             if (reset) begin
                 announce_left[n] <= 48'd0;
                 announce_none[n] <= 1'b1;
                 announce_small[n] <= 1'b1;
-            end else if (load_enable & (load_context == n[3:0])) begin
-                announce_left[n] <= load_left;
-                announce_none[n] <= load_none;
-                announce_small[n] <= load_small;
-            end else if (stage_settle & (stage_context == n[3:0])) begin
-                announce_left[n] <= settle_left;
-                announce_none[n] <= stage_covers;
-                announce_small[n] <= settle_small;
+            end else begin
+                announce_left[n] <= next_left[n];
+                announce_none[n] <= next_none[n];
+                announce_small[n] <= next_small[n];
             end
         end
     end
 
-    // Read the arriving context's entry, none for a number beyond the table
+    // Select the entry of the arriving context, and of the held one, from the values after this edge
+    // A load or settle in this cycle then reaches the stage without a compare against the late ing_context,
+    // which only drives a one-hot select. A number beyond the table selects nothing: no count, both flags set.
     wire [NUM_CONTEXTS-1:0] arrival_select = context_decode(ing_context);
+    wire [NUM_CONTEXTS-1:0] held_select = context_decode(stage_context);
     reg  [47:0]             arrival_left;
+    reg  [47:0]             held_left;
 
     always @(*) begin
         arrival_left = 48'd0;
-        for (n = 0; n < NUM_CONTEXTS; n = n + 1)
-            arrival_left = arrival_left | ({48{arrival_select[n]}} & announce_left[n]);
+        held_left = 48'd0;
+        for (n = 0; n < NUM_CONTEXTS; n = n + 1) begin
+            arrival_left = arrival_left | ({48{arrival_select[n]}} & next_left[n]);
+            held_left = held_left | ({48{held_select[n]}} & next_left[n]);
+        end
     end
 
-    wire        arrival_none = ~|(arrival_select & ~announce_none);
-    wire        arrival_small = ~|(arrival_select & ~announce_small);
+    wire        arrival_none = ~|(arrival_select & ~next_none);
+    wire        arrival_small = ~|(arrival_select & ~next_small);
+    wire        held_none = ~|(held_select & ~next_none);
+    wire        held_small = ~|(held_select & ~next_small);
+    wire        take_arrival = ready_q & ~reset;
 
-    // Load the stage count, taking a load or a settle of the same context in this cycle last
-    // A settle or load writes the table at the end of the cycle in which the stage reads it, so the
-    // stage takes the written value itself. Back-to-back packets of one context depend on it.
-    wire        load_in_table = |context_decode(load_context);
-    wire        load_arrival = load_enable & load_in_table & (load_context == ing_context);
-    wire        load_held = load_enable & load_in_table & (load_context == stage_context);
-    wire        load_bypass = ready_q ? load_arrival : load_held;
-    wire        settle_bypass = stage_settle & (~ready_q | (stage_context == ing_context));
-
+    // Load the stage count, the arriving entry last in the logic
     always @(posedge clk) begin
-        if (reset) begin
-            stage_left <= 48'd0;
-            stage_none <= 1'b1;
-            stage_small <= 1'b1;
-        end else if (load_bypass) begin
-            stage_left <= load_left;
-            stage_none <= load_none;
-            stage_small <= load_small;
-        end else if (settle_bypass) begin
-            stage_left <= settle_left;
-            stage_none <= stage_covers;
-            stage_small <= settle_small;
-        end else if (ready_q) begin
+        if (take_arrival) begin
             stage_left <= arrival_left;
             stage_none <= arrival_none;
             stage_small <= arrival_small;
+        end else if (reset) begin
+            stage_left <= 48'd0;
+            stage_none <= 1'b1;
+            stage_small <= 1'b1;
+        end else begin
+            stage_left <= held_left;
+            stage_none <= held_none;
+            stage_small <= held_small;
         end
     end
 
