@@ -82,3 +82,5 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 31,RTL 91bac64 with the gather standby copied into the walker (trial; not kept),placement: 128154 cells synthesized; worst path in the iterator -39.4 ps; not taken further,-73.5,-5.6,-2097.3,24.4,,,20076.3,158040,27,routing.rst
 32,RTL 91bac64 with the scatter context switch (trial; not kept),placement: 132646 cells synthesized; port stage settle to the take count at -108.0 ps; not taken further,-108.0,2.7,-1332.1,23.3,,,20923.1,164136,26,routing.rst
 34,RTL of branch fix-ctx-both ef62e6a (both halves of the context-change repair; 8 threads; empty build folder),synthesis (133893 cells) and placement,-1.6,1.3,-9.1,24.1,,,21174.9,165551,,routing.rst
+34,RTL of branch fix-ctx-both ef62e6a (8 threads),global route (tree stage -85.0 ps); detailed route not run,-13.6,9.7,-97.5,10.1,0,,22821.2,184428,59,routing.rst
+35,RTL e251eda (context-change repair and index window; flow 5835340; 8 threads; empty build folder),global route: 135010 cells synthesized; placement -2.7 ps; ing_context to the port stage count at -72.2 ps; route stopped in pin access,-72.2,-5.3,-2989.4,3.0,0,,22898.2,185402,43,routing.rst
