@@ -351,14 +351,16 @@ zero test, and the stage holds a registered copy of its own context's entry.
      - 12
      - The packet's element count (2,048 for an ``ing_count`` of zero)
 
-In every cycle in which the ingress stream is ready, the stage registers load
-the entry of ``ing_context`` through a plain select, because the ingress
-inputs arrive 450 ps into the cycle. A descriptor load or a settle of that
-context in the same cycle writes the table only at the end of the cycle, so
-the stage registers take the written value instead, and back-to-back packets
-of one context see each other's settle. The settle therefore compares and
-subtracts registered values, and no path runs from the stage context through
-a select of the table into the size of the offered group.
+The table forms each entry's value after the coming edge, a descriptor load
+ahead of a settle, from registers. In every cycle in which the ingress stream
+is ready, the stage registers load that value for ``ing_context`` through a
+one-hot select, and otherwise the value for their own context. A load or a
+settle of the arriving context in that cycle therefore reaches the stage,
+and back-to-back packets of one context see each other's settle, while the
+late ingress inputs (450 ps into the cycle) drive only the select. The
+settle compares and subtracts registered values, and no path runs from the
+stage context through a select of the table into the size of the offered
+group.
 
 Gather and scatter still alternate when both are ready. The iterator sends
 ``gather_can``, which is set while a gather group could enter the stages. A
