@@ -9,9 +9,12 @@ for the chip's aging and thermal monitor. The behaviour at the ports is
 specified on the *Interface* page, and the floorplan and budgets behind it
 are on the *Plan* page.
 
-Run 30 (RTL 91bac64) passes the sign-off command (``SIGNOFF PASS``), and the
-views are built from its routed database. The block is not signed off as a
-whole while the items in *Open items* at the end of this page stand.
+The views are built from the routed database of run 30 (RTL 91bac64), which
+passes the sign-off command (``SIGNOFF PASS``). The RTL of this release adds
+the repair of the cycles lost at each change of context and the index window
+for offset arrays that start on a line. Its layout has not been signed off
+and has no views yet, so the block is not signed off as a whole. The items
+still open are listed in *Open items* at the end of this page.
 
 Outline
 -------
@@ -323,12 +326,19 @@ trunk share.
        M7 before the detailed route. The rest is the climb from each tree
        buffer's pin to the trunk, 0.46 um of M2 to M5 wire a pin
        (``runs/routing.rst``, *Run 25*).
-   * - Rates of several contexts in turn
-     - Open: a change of context costs each direction three idle core
-       cycles, so four gather contexts in turn keep 3,820 elements per
-       kcycle with 64-beat packets and four scatter contexts 1,000 with
-       1-beat packets (limit 3,960). A repair has been made in the RTL but
-       not laid out, and the block of run 30 does not have it.
+   * - Layout and sign-off of this release's RTL
+     - Open: run 36 lays out this release's RTL and has reached the
+       detailed route. The routed ECO, the sign-off command, the project's
+       own checks and the views have not been run on it, so the figures on
+       this page are run 30's.
+   * - Scatter packet start after restarts in the split ring
+     - Open, found by reading the RTL and not shown by a test: a restart
+       in the split ring can read its first row up to 63 cycles after its
+       bound R, when its lines return to its one macro in consecutive
+       cycles (*Plan*, *Index ring*). The scatter packet start of 6L + 56
+       and the fenced gather's 6L + 104 on the *Interface* page can then
+       be exceeded. Allow for a longer first write after a context change
+       in the split ring until this is repaired.
    * - Hold margin for flat timing at the top
      - Run 30 holds +5.1 ps at FF in ``func`` and +5.6 ps in ``shift``, and
        +10.5 ps in ``func_bol`` and ``shift_bol``, on its extraction. A top

@@ -16,36 +16,44 @@ has four descriptor contexts.
 ## Status
 
 The RTL of this commit is the one frozen at 1e6d1bc with the repairs of
-seven faults found at the ports (completion counts, early and short ingress
-packets, the write fence, egress after a core reset, short gather packets
-and offset arrays that start inside a line), at commit 91bac64. The eighth
-fault, the cycles lost at each change of context, is repaired on a branch
-that has not yet been laid out (see *Open items*). The testbench holds a
-test of each fault.
+eight faults found at the ports (completion counts, early and short ingress
+packets, the write fence, egress after a core reset, short gather packets,
+offset arrays that start inside a line, and the cycles lost at each change
+of context) and of the index window for offset arrays that start on a line,
+at commit 0769d0c. The testbench holds a test of each, and the sign-off
+bench now judges the rates of several contexts in turn. On this RTL `make
+bench-16` passes its 12 runs at 16 and at 4 contexts, `make bench-wrong`
+sees each of its checks fail on a wrong expectation, and the sign-off
+command's lock, design, bench, coverage and mutant checks pass with four
+surviving mutants (`runs/signoff_function_0769d0c.txt`). The gather
+context-turn cases across 4 GiB boundaries fail, with a wrong read address,
+when any one of the three bypasses of the cursor's high half is switched off
+in a copy of the RTL.
 
-Run 30 lays this RTL out with the flow of commit 5835340. It routes without
-violations, and its routed ECO met setup and hold at SS and FF on the
-extraction. The whole sign-off command on run 30 gave `SIGNOFF PASS` with
-28 checks passing (`runs/signoff_run30.txt`, figures in
-`runs/signoff.csv`). `make check-final`, `scan-sim` and `reset-sim` pass,
-`make check-views` reads every view back, and `make check-clocks` passes
-all but the trunk share, 92.7% of the clock trunk wire on M6 and M7 against
-at least 95%. The block therefore still misses two of the specification's
-targets, the trunk share and the rates of several contexts in turn, and is
-**not signed off** as a whole.
+Run 36 lays this RTL out with the flow of commit 5835340, from an empty
+build folder. Its global route has no overflow and reads -3.7 ps of setup
+and +4.6 ps of hold on the estimate, against -2.2 ps for run 30 at the same
+stage (`runs/routing.rst`, *Run 36*). Its detailed route was started, and
+the routed ECO, the whole sign-off command, the project's own checks on the
+routed block and the views have not been run on it. This RTL is therefore
+**not signed off**.
 
-The sign-off run judged the testbench of commit e0d67fd. Two tests have
-since been made robust to a shift of a few cycles in the RTL's timing, and
-the context-change tests widened. On that testbench `make bench-16` and
-`bench-wrong` pass, and the sign-off command's lock, design, bench,
-coverage and mutant checks pass again with the same four surviving mutants
-(`runs/signoff_function_4b14dc8.txt`).
+The last layout with `SIGNOFF PASS` is run 30, of RTL 91bac64, which has the
+first seven repairs but loses three cycles at each change of context and
+whose index window misses the indexed rate for line-aligned offset arrays at
+L = 120. Its sign-off run passed 28 checks (`runs/signoff_run30.txt`,
+figures in `runs/signoff.csv`), `make check-final`, `scan-sim` and
+`reset-sim` pass on it, `make check-views` reads every view back, and `make
+check-clocks` passes all but the trunk share, 92.7% of the clock trunk wire
+on M6 and M7 against at least 95%. The block is therefore **not signed off**.
 
 ## Targets and measured results
 
-Each figure below is from run 30 (RTL 91bac64, flow 5835340). Paths
-through the SRAM macros, power and IR drop rest on the fakeram views,
-which are a single typical abstract, so those figures are estimates.
+Each layout figure below is from run 30 (RTL 91bac64, flow 5835340), and
+each testbench figure is given for run 30's sign-off run and for this
+commit's RTL where they differ. Paths through the SRAM macros, power and IR
+drop rest on the fakeram views, which are a single typical abstract, so
+those figures are estimates.
 
 | Target | Specification's limit | Measured | From |
 |---|---|---|---|
@@ -72,14 +80,17 @@ which are a single typical abstract, so those figures are estimates.
 | Scatter (`bench_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
 | Indexed gather (`bench_indexed_gather_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
 | Indexed gather beside an open, idle indexed scatter (`bench_indexed_gather_open_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
-| Several contexts in turn | 3,960, and the header-beat limits for short gather packets | **missed**: gather 3,820 with 64-beat packets, scatter 1,000 with 1-beat packets (see *Open items*) | bench-misses |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | signoff |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | signoff |
-| Cells | about 50,000 placed, corrected in the plan to about 127,000 synthesized and 155,000 placed | 126,630 synthesized, 157,176 placed, 174,037 routed | signoff, runs.csv |
+| Several contexts in turn | 3,960, and the header-beat limits for short gather packets (3,456 and 1,980 for 4- and 1-beat packets) | run 30's RTL **missed** (gather 3,820 with 64-beat packets, scatter 1,000 with 1-beat packets); this commit's RTL: four gather contexts 4,000, 3,998, 3,492 and 2,002 with 64-, 12-, 4- and 1-beat packets, two 4,000, 4,000, 3,490 and 2,000, scatter 4,000 for two, three and four contexts at every length | function run of 0769d0c |
+| Indexed, both directions, offset arrays on a line at L = 120 | 1,980 each | run 30's RTL 1,960 for the gather; this commit's RTL 2,000 and 2,000 | function run of 0769d0c |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches; this commit's RTL 99.4% and 99.4% | signoff, function run of 0769d0c |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20; this commit's RTL 27 of 30, 19 of 20 | signoff, function run of 0769d0c |
+| Cells | about 50,000 placed, corrected in the plan to about 127,000 synthesized and 155,000 placed | 126,630 synthesized, 157,176 placed, 174,037 routed; this commit's RTL 134,876 synthesized, 166,448 placed, 185,878 after the global route (run 36) | signoff, runs.csv |
 | Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | signoff |
 
 Throughput is in elements per kcycle. In the last column, signoff means the
-sign-off run of run 30 (`runs/signoff_run30.txt`), and the other names are
+sign-off run of run 30 (`runs/signoff_run30.txt`), the function run is the
+sign-off command's lock, design, bench, coverage and mutant checks on this
+commit's RTL (`runs/signoff_function_0769d0c.txt`), and the other names are
 make targets on the routed block, with excerpts in `runs/`
 (`routed_timing.txt`, `routed_clocks.txt`, `routed_ir.txt`). The history
 of the runs is kept in `runs/runs.csv` and the records in `runs/`, chiefly
@@ -88,37 +99,30 @@ fault repairs; its figures are in `runs/signoff_run23.txt`.
 
 ## Open items
 
-**Rates of several contexts in turn.** In the RTL of this commit each
-direction has one walker, and a change of context leaves it idle for three
-core cycles. Four gather contexts in turn keep 3,820, 3,202, 2,284 and 800
-elements per kcycle with 64-, 12-, 4- and 1-beat packets, and four scatter
-contexts in turn 3,826, 2,286 and 1,000 with 64-, 4- and 1-beat packets,
-against 3,960 and the header-beat limits (3,456 and 1,980 for 4- and 1-beat
-gather packets). Two and three contexts in turn give about the same figures.
-`make bench-misses` runs these cases and fails on them. They are kept out
-of the sign-off bench, which therefore does not judge them, and they stand
-in `signoff/pending`.
+**Sign-off of this RTL.** Run 36 has reached the detailed route (see
+*Status*). The next steps are the routed ECO, the whole sign-off command on
+the routed block (about four hours), `make check-final`, `scan-sim`,
+`reset-sim` and `check-clocks`, the reports and the views. Until then the
+layout figures in this README are run 30's, whose RTL lacks the
+context-change repair and the index window of this commit. No ECO script or
+metal-change patch of run 30 is kept outside the flow, because its routed
+ECO is a stage of the flow.
 
-The repair is on branch `fix-ctx-both` (commit ef62e6a), which has not
-been laid out and is not in this commit:
-
-- Gather: a standby register set is fetched from the context table while
-  the current packet runs and copied into the walker at the change, in two
-  steps, so that the address stages still read plain registers.
-- Scatter: a port stage ahead of the ingress buffer settles each packet's
-  count, the walker switches context on the edge after the last grant and
-  reads the new context's state from the table, where the step sums are
-  now formed once for each descriptor.
-
-On that branch `make bench-16` passes all 12 runs and `make bench-misses`
-passes with the tests of run 30's bench (gather 4,002, 4,000, 3,492 and
-2,000, scatter 4,000 at every packet length). With the widened tests of
-this commit one case still fails: two gather contexts in turn with 1-beat
-packets give 1,334 against 1,980, because a context that comes back after
-one packet is fetched again only once its save and its last cursor have
-been written. Synthesis gives 133,893 cells (+6,930), and placement
-(run 34) read -1.6 ps of setup, against -52.2 ps for run 27 at the same
-stage (`runs/routing.rst`, *Run 34*).
+**Scatter packet start after restarts in the split ring.** This weakness was
+found by reading the RTL and has not been shown by a test. The plan (*Index
+ring*, *Scatter packet start*) counts the first write of an indexed scatter
+packet at most 2L + 26 cycles after its first beat for one restart and 6L +
+52 for three, as long as each restart keeps to its bound R = 2L + 12. A
+response for a macro forces the line queued for that macro into it ahead of
+a read. In the split ring a direction that requests its lines back to back
+gets them back on its one macro in consecutive cycles, so its first read
+can wait up to 63 cycles beyond R. With two such restarts among three, the
+interface specification's 6L + 56 can be exceeded (by this count up to
+about 6L + 178), and the fenced gather's 6L + 104 and the windows that rest
+on R are weakened likewise. In a simulation at L = 60 a scatter restart in
+the split ring read its first row 52 cycles after L + 11, within R. The
+testbench's start-bound checks pass. A repair would let a waiting read go
+ahead of queued line writes or limit the burst to one macro.
 
 **Clock trunk share.** Run 23's layout showed three causes of trunk wire
 below M6: one register (`u_iter.g_walker[1].sign`) on a trunk net, which
@@ -266,6 +270,7 @@ No release has been made since. Run 30's sign-off run above is the present
 state of the block (RTL 91bac64, flow 5835340). It ran on a build folder
 whose stages were built in separate steps, with the placement and tree
 stages of run 27, which had the same inputs, and not from an empty folder.
-`signoff run --release` has not been run on it, since the trunk target and
-the rates of several contexts are open. The routed ECO is a stage of the
+`signoff run --release` has not been run on it, since the trunk target is
+open and its RTL lacks the context-change repair and the index window of
+this commit. The routed ECO is a stage of the
 flow, so no separate ECO script or metal-change patch is kept.
