@@ -328,8 +328,8 @@ trunk share.
        (``runs/routing.rst``, *Run 25*).
    * - Layout and sign-off of this release's RTL
      - Open: run 36 lays out this release's RTL and is routed without
-       violations. The end of its routed ECO, the sign-off command, the
-       project's own checks and the views have not been run on it, so the
+       violations with its ECO. The sign-off command, the project's own
+       checks and the views have not been run on it, so the
        figures on this page are run 30's.
    * - Scatter packet start after restarts in the split ring
      - Open, found by reading the RTL and not shown by a test: a restart

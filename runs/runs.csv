@@ -85,4 +85,4 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 34,RTL of branch fix-ctx-both ef62e6a (8 threads),global route (tree stage -85.0 ps); detailed route not run,-13.6,9.7,-97.5,10.1,0,,22821.2,184428,59,routing.rst
 35,RTL e251eda (context-change repair and index window; flow 5835340; 8 threads; empty build folder),global route: 135010 cells synthesized; placement -2.7 ps; ing_context to the port stage count at -72.2 ps; route stopped in pin access,-72.2,-5.3,-2989.4,3.0,0,,22898.2,185402,43,routing.rst
 36,RTL 0769d0c (port stage selects from the table's next values; flow 5835340; 8 threads; empty build folder),global route: 134876 cells synthesized; placement -1.1 ps; ing_context path +9.2 ps; detailed route started,-3.7,-1.7,-31.2,4.6,0,,22939.3,185878,34,routing.rst
-36,RTL 0769d0c (flow 5835340; 14 threads),detailed route (7 iterations to 0 violations; 28.8 GB) and the ECO swaps on the extraction (18 to RVT for hold; 16 slew drivers to SLVT); ECO repair of 2 slew pins still routing,1.0,14.6,0.0,3.5,,0,,185878,61,routing.rst
+36,RTL 0769d0c (flow 5835340; 14 threads),detailed route (7 iterations to 0 violations; 28.8 GB) and routed ECO (swaps: 18 to RVT for hold and 16 slew drivers to SLVT, figures on the extraction after them; then 33 resized and 244 buffers for 2 slew pins and their nets routed again to 0 violations; 39 minutes; 35.7 GB); final database not yet extracted,1.0,14.6,0.0,3.5,,0,,185878,61,routing.rst

@@ -36,10 +36,11 @@ and +4.6 ps of hold on the estimate, against -2.2 ps for run 30 at the same
 stage (`runs/routing.rst`, *Run 36*). Its detailed route converged with no
 violation, and the routed ECO's threshold-voltage swaps left +1.0 ps of
 setup (SS) and +3.5 ps of hold (FF) on the extraction, with two pins over
-the slew limit. The ECO's repair of those two and the route of the changed
-nets had not finished at this commit. The whole sign-off command, the
-project's own checks on the routed block and the views have not been run on
-it, so this RTL is **not signed off**.
+the slew limit. The ECO then repaired those and routed the changed nets
+again to no violation. Its routed database has not yet been extracted and
+timed: the whole sign-off command, the project's own checks on the routed
+block, the reports and the views have not been run on it, so this RTL is
+**not signed off**.
 
 The last layout with `SIGNOFF PASS` is run 30, of RTL 91bac64, which has the
 first seven repairs but loses three cycles at each change of context and
@@ -102,8 +103,8 @@ fault repairs; its figures are in `runs/signoff_run23.txt`.
 
 ## Open items
 
-**Sign-off of this RTL.** Run 36 is routed (see *Status*). The next steps
-are the end of the routed ECO, the whole sign-off command on
+**Sign-off of this RTL.** Run 36 is routed with its ECO (see *Status*).
+The next steps are the whole sign-off command on
 the routed block (about four hours), `make check-final`, `scan-sim`,
 `reset-sim` and `check-clocks`, the reports and the views. Until then the
 layout figures in this README are run 30's, whose RTL lacks the
