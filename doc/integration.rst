@@ -21,8 +21,8 @@ Outline
 
 The block is a rectangle of 298.08 x 150.12 um (44,748 um2). Its core is
 295.92 x 147.96 um, inset by 1.08 um on every side, at a 2:1 aspect ratio.
-The outline follows from the synthesized area, so take it from the LEF
-abstract of the release you integrate, not from this page. Pin edges, layers
+The outline was fixed when the RTL was frozen, and later repairs of the RTL
+are placed into it. Pin edges, layers
 and the keep-out below hold for the block in its own orientation (R0). A
 mirrored or rotated instance moves them with it.
 

@@ -1012,7 +1012,7 @@ padding and repair buffers. A trial of the flow on this RTL placed 153,400
 cells and had 158,459 after the clock tree and hold padding. The context
 count moves about 2,000 cells a context (138,154 synthesized cells at 8).
 
-``flow/floorplan.tcl`` sizes the outline from the synthesis, with every flop
+The outline was sized from the synthesis of this commit, with every flop
 counted at its SDFH area:
 
 .. list-table::
@@ -1035,6 +1035,9 @@ The outline is about 1.6 times the planning estimate's area. The earlier
 freeze at commit 84b5c76, at eight contexts, gave a die of 306.72 x 154.44 um
 (47,370 um2). From this freeze on, an RTL change needs a reason from a
 report, a review or a failing test, and the outline stays as it is.
+``flow/setup.tcl`` holds the die at 298.08 x 150.12 um. The repairs made
+since then (commit 0769d0c) synthesize to 134,876 cells with 18,485 um2 of
+standard cells, which start at 55.2% utilization of the same core.
 
 Macros stand along the north edge, which has few pins, and at the east edge:
 

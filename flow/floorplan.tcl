@@ -27,15 +27,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Size a 2:1 core at the target utilization of the core less the keep-out. Its height is a whole number of rows that puts
-# the top edge on the M4 track grid, so that macros flush with it have their pins on track.
+# Core of the fixed outline. Its height is a whole number of rows that puts the top edge on the M4 track grid, so that
+# macros flush with it have their pins on track.
 set row_height 0.27
 set site_width 0.054
-set free_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {sqrt(($free_area + $keepout * $keepout) * $aspect)}]
-set rows [expr {8 * round(($height / $row_height - 4) / 8.0) + 4}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$site_width * round($core_height / $aspect / $site_width)}]
+set core_width [expr {[lindex $die_size 0] - 2 * $die_margin}]
+set core_height [expr {[lindex $die_size 1] - 2 * $die_margin}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || $rows % 8 != 4} { error "gse: core height $core_height um is not 8n + 4 rows" }
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout * $keepout)}]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 set core_x [expr {$die_margin}]
@@ -47,8 +47,8 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_x $core_y $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 set_flow_options
-note [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+note [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $start_utilization}]]
 
 # Swap flops to scan flops
 source [file join [file dirname [info script]] scan_swap.tcl]

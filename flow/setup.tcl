@@ -23,6 +23,9 @@ set placement_dont_use {SDFH*}
 set utilization 0.52
 set aspect 0.5
 set die_margin 1.08
+# Outline fixed at RTL freeze (1e6d1bc), where it gave the core 52% starting utilization. Later repairs of the RTL are
+# placed into the same outline.
+set die_size {298.08 150.12}
 set keepout 20.0
 set halo_pin 5.0
 set halo_other 2.0

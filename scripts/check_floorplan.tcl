@@ -29,11 +29,12 @@ proc in_keepout {x0 y0 x1 y1} {
 }
 
 # Flow settings against the targets
-verdict settings [expr {$utilization == 0.52 && $aspect == 0.5 && $keepout == 20.0 && $halo_pin == 5.0 && $halo_other == 2.0
+verdict settings [expr {$utilization == 0.52 && $aspect == 0.5 && $die_size eq {298.08 150.12} && $keepout == 20.0 && $halo_pin == 5.0 && $halo_other == 2.0
   && $scan_chains == 16 && $signal_layers eq "M2-M7" && $top_signal_layer eq "M7"}] \
-  "utilization $utilization, aspect $aspect, keep-out $keepout um, halos $halo_pin/$halo_other um, $scan_chains chains, signals $signal_layers"
+  "utilization $utilization, aspect $aspect, die $die_size um, keep-out $keepout um, halos $halo_pin/$halo_other um, $scan_chains chains, signals $signal_layers"
 
-# Outline: 2:1 core, utilization of the core less the keep-out, scan flops and macros counted, taps not
+# Outline: the die fixed at RTL freeze, a 2:1 core, and utilization of the core less the keep-out no lower than the
+# freeze's 52%, scan flops and macros counted, taps not
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -48,8 +49,12 @@ foreach inst [$block getInsts] {
 set width [expr {$core_x1 - $core_x0}]
 set height [expr {$core_y1 - $core_y0}]
 set used [expr {($cell_area + $macro_area) / ($width * $height - $keepout * $keepout)}]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+verdict outline [expr {abs($die_width - [lindex $die_size 0]) < 0.001 && abs($die_height - [lindex $die_size 1]) < 0.001}] \
+  [format "die %.2f x %.2f um (fixed at %.2f x %.2f um)" $die_width $die_height {*}$die_size]
 verdict aspect [expr {abs($width / $height - 2.0) < 0.02}] [format "core %.2f x %.2f um" $width $height]
-verdict utilization [expr {abs($used - $utilization) <= 0.01}] [format "%.1f%% of the core less the keep-out (target %.0f%%)" [expr {100 * $used}] [expr {100 * $utilization}]]
+verdict utilization [expr {$used >= $utilization - 0.01}] [format "%.1f%% of the core less the keep-out (%.0f%% at RTL freeze)" [expr {100 * $used}] [expr {100 * $utilization}]]
 
 # Keep-out: a hard placement blockage, obstructions on M1 to M7, and no cell, pin or signal wire in it
 set blocked 0
