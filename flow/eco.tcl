@@ -105,6 +105,50 @@ proc slew_swaps {} {
   return $done
 }
 
+# Nets with a pin over the slew limit
+proc slew_miss_nets {} {
+  set report [sta::redirect_string_begin; report_check_types -max_slew -violators; sta::redirect_string_end]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} { dict set nets [$net getName] $net }
+  }
+  return [dict values $nets]
+}
+
+# Raise the driver of each net to the first size of its kind and threshold voltage with at least twice its drive
+proc upsize_slew_drivers {nets} {
+  set ladders {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}}
+  set resized 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    set larger ""
+    if {[regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $name -> kind drive - flavour]} {
+      foreach size [dict get $ladders $kind] {
+        set master [[ord::get_db] findMaster "${kind}x${size}_ASAP7_75t_$flavour"]
+        if {$master ne "NULL" && [string trimright $size f] >= 2 * $drive} {
+          set larger $master
+          break
+        }
+      }
+    }
+    if {$larger eq ""} {
+      note "slew: no larger driver for $name on [$net getName]; the miss stays"
+      continue
+    }
+    $inst swapMaster $larger
+    note "slew: [$inst getName] on [$net getName], $name to [$larger getName]"
+    incr resized
+  }
+  return $resized
+}
+
 # Hold misses that no data-path cell can take: the capture register's leaf buffer goes to SLVT, which clocks its
 # registers a few ps earlier. A swap stays where it raises the block's worst hold slack and keeps its worst setup slack
 # at the lower of its value before and the guard; otherwise it is taken back. In run 25 one input path (cmd_data[3] to
@@ -288,12 +332,11 @@ if {($slew_misses || [llength $clock_drivers] || $hold_changes || $setup_misses)
   remove_fillers
   set snapshot [placement_snapshot]
   global_route -start_incremental
-  # With scan_mode free, since the resizer passes over nets that case analysis holds constant (flow/grt.tcl)
-  if {$slew_misses} {
-    unset_case_analysis [get_ports scan_mode]
-    repair_design -slew_margin 10 -cap_margin 10
-    set_case_analysis 0 [get_ports scan_mode]
-  }
+  # Slew misses left by the swaps: the driver of each net goes to twice its drive or more. The resizer's design repair
+  # is not used here, since it times on its own estimates and not on the SPEF. Left free in run 36, it judged the
+  # block by wire-load models and resized 33 cells, hold pads among them (HB4xp67 to BUFx2), which left -17.9 ps of
+  # hold at FF on host_rd_rsp_tag[4]; on placement estimates it saw no miss at all on the two nets over the limit.
+  if {$slew_misses} { upsize_slew_drivers [slew_miss_nets] }
   if {$setup_misses} { repair_timing -setup -sequence "sizeup,swap" -setup_margin 5 -max_passes 20 }
   note "[pad_pins $hold_cells $misses 6 eco_hold] hold cells inserted"
   set split_nets [fix_clock_drivers $clock_drivers]
