@@ -30,6 +30,10 @@ set block [ord::get_db_block]
 foreach corner {slow fast} { read_spef -corner $corner $out/eco.spef }
 report_stage $out routed extracted
 
+# Data slew is repaired to 95 ps, 5 ps under the limit, since the cell changes below move the slew of nets that they
+# do not touch. In run 37 two pins under the limit before them read 101.4 and 101.8 ps on the extraction after them.
+set_max_transition 95 [current_design]
+
 # Hold: for each endpoint under the margin at the fast corner, swap up to two cells of its data path, nearest the
 # endpoint first, to RVT, where each keeps setup slack over the guard at the slow corner
 proc hold_swaps {margin guard rounds {per_path 2} {keep_setup ""}} {
@@ -361,6 +365,7 @@ if {($slew_misses || [llength $clock_drivers] || $hold_changes || $setup_misses)
 }
 note [expr {$rerouted ? "cells changed and routed again" : "no cell changed after the swaps"}]
 
+set_max_transition 100 [current_design]
 report_stage $out final [expr {$rerouted ? "global_routing" : "extracted"}]
 
 # Hand-off files of the routed block
