@@ -9,12 +9,13 @@ for the chip's aging and thermal monitor. The behaviour at the ports is
 specified on the *Interface* page, and the floorplan and budgets behind it
 are on the *Plan* page.
 
-The views are built from the routed database of run 30 (RTL 91bac64), which
-passes the sign-off command (``SIGNOFF PASS``). The RTL of this release adds
-the repair of the cycles lost at each change of context and the index window
-for offset arrays that start on a line. Its layout has not been signed off
-and has no views yet, so the block is not signed off as a whole. The items
-still open are listed in *Open items* at the end of this page.
+The views of this release are built from the routed database of run 38 (RTL
+0769d0c), which has not yet been through the whole sign-off command. The last
+layout that passed it (``SIGNOFF PASS``) is run 30, of RTL 91bac64, which
+lacks the repair of the cycles lost at each change of context and the index
+window for offset arrays that start on a line. The block is therefore not
+signed off as a whole. The items still open are listed in *Open items* at
+the end of this page.
 
 Outline
 -------
@@ -94,10 +95,12 @@ the block's drop must be analysed again.
 The specification's limit on static drop is 2% of each rail (14 mV at
 0.70 V), and it is shared between the levels because their drops add. The
 block holds its own drop, from the M9 landing points down to the cells,
-within that 2%. The sign-off run of run 30 measured 1.06% on VDD and 1.25%
-on VSS at 79.4 mW with the workload's activity, and ``make report-ir`` on
-the same layout 1.02% and 1.10% at 78.7 mW. Both are estimates, since they
-include the macro power. The package, the bumps and the
+within that 2%. On run 38, ``make report-ir`` measures 1.03% on VDD and
+1.11% on VSS at 81.4 mW, with the bench workload's activity from the
+sign-off run of run 36, which has the same RTL and synthesis
+(``runs/routed_ir.txt``). The sign-off run of run 30 measured 1.06% and
+1.25% at 79.4 mW on its RTL. These figures are estimates, since they include
+the macro power. The package, the bumps and the
 chip's grid above M9 must fit in what the chip's own budget leaves after the
 block's share.
 
@@ -112,8 +115,8 @@ block's share.
      - 1.5 mW each
    * - Macros in all
      - 17.5 mW
-   * - Whole block, run 30 sign-off run
-     - 79.4 mW
+   * - Whole block, run 38, ``make report-ir``
+     - 81.4 mW
 
 The macro figures are the specification's and replace what the fakeram
 Liberty files give.
@@ -296,10 +299,11 @@ Open items
 ----------
 
 Run 30 (RTL 91bac64, flow 5835340) passes the sign-off command: its run
-gave ``SIGNOFF PASS`` with 28 checks passing (``runs/signoff_run30.txt``),
-and its figures are in ``runs/signoff.csv`` and ``runs/routing.rst``
-(*Run 30*). The project's own checks on the same layout pass but for the
-trunk share.
+gave ``SIGNOFF PASS`` with 28 checks passing (``runs/signoff_run30.txt``).
+Run 38 (RTL 0769d0c, flow 546bda6) lays out this release's RTL in the same
+outline. The project's own checks and reports pass on it but for the trunk
+share, and the parts of the sign-off command run on it are listed in
+``runs/signoff_run38_partial.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -307,30 +311,28 @@ trunk share.
    * - Item
      - State
    * - Every check of the sign-off command
-     - Pass on run 30's sign-off run (``SIGNOFF PASS``).
+     - Run 30: pass (``SIGNOFF PASS``). Run 38: the whole run has not been
+       made (about four hours); the groups run on it pass
+       (``runs/signoff_run38_partial.txt``), and rtl, macros, exceptions,
+       constrained, clocks, sdc and goals were not run.
    * - Slack
-     - Run 30: setup and hold met in every mode and corner (setup +2.4 ps
-       at SS ``func``, hold +5.1 ps at FF ``func``); the sign-off command's
-       slack check passes every item.
+     - Run 38: setup and hold met in every mode and corner on the
+       extraction (setup +3.5 ps at SS ``func``, hold +2.7 ps at FF
+       ``func``), by ``make report-timing``.
    * - Slew (``electrical``)
-     - Run 30: no pin over 100 ps; the sign-off command's electrical check
+     - Run 38: no pin over 100 ps; the sign-off command's electrical check
        passes every item.
    * - Clock slew and skew (project's clock check)
-     - Run 30, every mode and corner: slew 53.1 ps on ``core_clk`` and
-       43.5 ps on ``port_clk`` at SS (limit 60); skew 53.0 and 18.3 ps
+     - Run 38, every mode and corner: slew 54.2 ps on ``core_clk`` and
+       45.4 ps on ``port_clk`` at SS (limit 60); skew 61.5 and 18.0 ps
        (limit 80).
    * - Clock trunk layers (project's clock check)
-     - Open: 92.7% of the trunk wire on M6 and M7 in run 30 (limit 95%).
-       The flow moves registers off trunk nets in the tree stage, keeps the
-       trunk rule on M6 and M7 only, and raises every trunk guide to M6 and
-       M7 before the detailed route. The rest is the climb from each tree
-       buffer's pin to the trunk, 0.46 um of M2 to M5 wire a pin
-       (``runs/routing.rst``, *Run 25*).
-   * - Layout and sign-off of this release's RTL
-     - Open: run 36 lays out this release's RTL and is routed without
-       violations with its ECO. The sign-off command, the project's own
-       checks and the views have not been run on it, so the
-       figures on this page are run 30's.
+     - Open: 91.8% of the trunk wire on M6 and M7 in run 38 and 92.7% in
+       run 30 (limit 95%). The flow moves registers off trunk nets in the
+       tree stage, keeps the trunk rule on M6 and M7 only, and raises every
+       trunk guide to M6 and M7 before the detailed route. The rest is the
+       climb from each tree buffer's pin to the trunk, about 0.5 um of M2
+       to M5 wire a pin (``runs/routing.rst``, *Run 25*).
    * - Scatter packet start after restarts in the split ring
      - Open, found by reading the RTL and not shown by a test: a restart
        in the split ring can read its first row up to 63 cycles after its
@@ -340,13 +342,14 @@ trunk share.
        be exceeded. Allow for a longer first write after a context change
        in the split ring until this is repaired.
    * - Hold margin for flat timing at the top
-     - Run 30 holds +5.1 ps at FF in ``func`` and +5.6 ps in ``shift``, and
-       +10.5 ps in ``func_bol`` and ``shift_bol``, on its extraction. A top
-       that times the block flat should expect up to about 5 ps less hold
-       at the block's registers (*closing traps of the sign-off command*,
-       asap7 at size), which uses up the margin in ``func``. The flow pads
-       hold to 15 ps on the global-route estimate, in two rounds.
+     - Run 38 holds +2.7 ps at FF in ``func`` and +2.2 ps in ``shift``, and
+       +7.6 ps in ``func_bol`` and ``shift_bol``, on its extraction, with
+       the worst paths at input ports of the south edge. A top that times
+       the block flat should expect up to about 5 ps less hold at the
+       block's registers (*closing traps of the sign-off command*, asap7 at
+       size), which is more than this margin in ``func`` and ``shift``.
    * - Block size
-     - 157,176 placed cells (run 30) against the 50,000 of the specification's
-       estimate; the plan's corrected size is about 155,000 placed
-       (*Plan*, *Size and outline at RTL freeze*).
+     - 166,315 placed cells (runs 37 and 38) against the 50,000 of the
+       specification's estimate; the plan's corrected size is about 155,000
+       placed (*Plan*, *Size and outline at RTL freeze*). The repairs since
+       RTL freeze start at 55.2% utilization of the fixed outline.

@@ -85,4 +85,11 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 34,RTL of branch fix-ctx-both ef62e6a (8 threads),global route (tree stage -85.0 ps); detailed route not run,-13.6,9.7,-97.5,10.1,0,,22821.2,184428,59,routing.rst
 35,RTL e251eda (context-change repair and index window; flow 5835340; 8 threads; empty build folder),global route: 135010 cells synthesized; placement -2.7 ps; ing_context to the port stage count at -72.2 ps; route stopped in pin access,-72.2,-5.3,-2989.4,3.0,0,,22898.2,185402,43,routing.rst
 36,RTL 0769d0c (port stage selects from the table's next values; flow 5835340; 8 threads; empty build folder),global route: 134876 cells synthesized; placement -1.1 ps; ing_context path +9.2 ps; detailed route started,-3.7,-1.7,-31.2,4.6,0,,22939.3,185878,34,routing.rst
-36,RTL 0769d0c (flow 5835340; 14 threads),detailed route (7 iterations to 0 violations; 28.8 GB) and routed ECO (swaps: 18 to RVT for hold and 16 slew drivers to SLVT, figures on the extraction after them; then 33 resized and 244 buffers for 2 slew pins and their nets routed again to 0 violations; 39 minutes; 35.7 GB); final database not yet extracted,1.0,14.6,0.0,3.5,,0,,185878,61,routing.rst
+36,RTL 0769d0c (flow 5835340; 14 threads),detailed route (7 iterations to 0 violations; 28.8 GB) and routed ECO (swaps: 18 to RVT for hold and 16 slew drivers to SLVT; figures on the extraction after them; then 33 resized and 244 buffers for 2 slew pins and their nets routed again to 0 violations; 39 minutes; 35.7 GB); final database not yet extracted,1.0,14.6,0.0,3.5,,0,,185878,61,routing.rst
+36,RTL 0769d0c (flow 5835340),routed and extracted: check-final (SLVT 3.2%) scan-sim and reset-sim pass; check-clocks: slew 51.4/42.8 ps and skew 60.9/17.0 ps at SS; trunks 92.5% on M6 and M7; sign-off run stopped after 19 checks (electrical: 2 slew pins at 104.8 ps; slack: hold -17.9 ps at FF on host_rd_rsp_tag[4] after the ECO's design repair resized its hold pad); die 306.72 x 154.44 um over the fixed outline,,,,-17.9,,0,,,,routing.rst
+37,RTL 0769d0c (die fixed at 298.08 x 150.12 um; 8 threads; run 36's synthesis),placement: starting utilization 55.2%; region check centre_south 59.8%,-3.9,-1.1,-7.5,24.8,,,,166315,8,routing.rst
+37,RTL 0769d0c (8 threads),tree stage,-50.9,-1.6,-3947.0,-3.7,,,,174805,7,routing.rst
+37,RTL 0769d0c (8 threads),global route,5.0,13.1,0.0,5.9,0,,22888.4,185138,31,routing.rst
+37,RTL 0769d0c (14 threads),detailed route: 8 iterations to 0 violations (28.5 GB); on the extraction,3.5,24.9,0.0,4.1,,0,22888.4,185138,44,routing.rst
+37,RTL 0769d0c (flow 28e8e4d; 14 threads),routed ECO: 3 cells to RVT for hold; 26 slew drivers to SLVT; 2 slew drivers and 3 clock drivers sized up; 10 nets routed again to 0 violations (34.5 GB); on the extraction after it: sign-off electrical fails on 2 pins at 101.8 and 101.4 ps,3.5,19.8,0.0,2.6,,0,22740,185138,30,routing.rst
+38,RTL 0769d0c (flow 546bda6; run 37's route; 14 threads),routed ECO to 95 ps of data slew: 3 cells to RVT for hold; 73 slew drivers to SLVT; 6 slew drivers and 3 clock drivers sized up; 18 nets routed again to 0 violations (35.2 GB); on the extraction after it,3.5,19.8,0.0,2.7,,0,,185138,25,routing.rst

@@ -11,7 +11,7 @@ atomic opcode. The block `gse` is closed flat on ASAP7 at a long-life grade,
 with core_clk at 1.1 GHz, port_clk at 1.2 GHz and 11 SRAM macros. The RTL
 has four descriptor contexts.
 
-![Routed block of run 30 (RTL 91bac64, flow 5835340), drawn by flow/image.tcl](runs/routed.png)
+![Routed block of run 38 (RTL 0769d0c, flow 546bda6), drawn by flow/image.tcl](runs/routed.png)
 
 ## Status
 
@@ -30,17 +30,29 @@ context-turn cases across 4 GiB boundaries fail, with a wrong read address,
 when any one of the three bypasses of the cursor's high half is switched off
 in a copy of the RTL.
 
-Run 36 lays this RTL out with the flow of commit 5835340, from an empty
-build folder. Its global route has no overflow and reads -3.7 ps of setup
-and +4.6 ps of hold on the estimate, against -2.2 ps for run 30 at the same
-stage (`runs/routing.rst`, *Run 36*). Its detailed route converged with no
-violation, and the routed ECO's threshold-voltage swaps left +1.0 ps of
-setup (SS) and +3.5 ps of hold (FF) on the extraction, with two pins over
-the slew limit. The ECO then repaired those and routed the changed nets
-again to no violation. Its routed database has not yet been extracted and
-timed: the whole sign-off command, the project's own checks on the routed
-block, the reports and the views have not been run on it, so this RTL is
-**not signed off**.
+Run 38 lays this RTL out in the outline fixed at RTL freeze (298.08 x
+150.12 um), where its standard cells start at 55.2% utilization instead of
+52%. It is the detailed route of run 37 (flow of commit 28e8e4d) with the
+routed ECO of commit 546bda6, which repairs data slew to 95 ps. On its
+extraction `make report-timing` reads setup +3.5 ps (SS `func`) and hold
++2.7 ps (FF `func`), with nothing failing in any mode or corner. `make
+check-final`, `scan-sim` and `reset-sim` pass on it, and `make
+check-clocks` passes all but the trunk share (91.8%). `make views` writes
+every view and `make check-views` reads each back. The groups of the
+sign-off command run on it pass, electrical and slack among them
+(`runs/signoff_run38_partial.txt`).
+The whole sign-off command has not been run on run 38 (about four hours),
+so this RTL is **not signed off**.
+
+Run 37, with the ECO of commit 28e8e4d, failed the sign-off command's
+electrical check on two pins at 101.4 and 101.8 ps, which its ECO's cell
+changes had pushed over the limit. Run 36, the layout before, is not used.
+The floorplan then sized the die from each synthesis, so it grew to 306.72
+x 154.44 um, over the outline fixed at RTL freeze, and its routed ECO called
+the resizer's design repair, which resized a hold pad and left -17.9 ps of
+hold on one input path and two pins over the slew limit. The flow now holds
+the die at the fixed outline and gives a slew miss's net a stronger driver
+instead (`runs/routing.rst`, *Run 36* to *Run 38*).
 
 The last layout with `SIGNOFF PASS` is run 30, of RTL 91bac64, which has the
 first seven repairs but loses three cycles at each change of context and
@@ -53,64 +65,67 @@ on M6 and M7 against at least 95%. The block is therefore **not signed off**.
 
 ## Targets and measured results
 
-Each layout figure below is from run 30 (RTL 91bac64, flow 5835340), and
-each testbench figure is given for run 30's sign-off run and for this
-commit's RTL where they differ. Paths through the SRAM macros, power and IR
-drop rest on the fakeram views, which are a single typical abstract, so
-those figures are estimates.
+The first figure column is run 30 (RTL 91bac64, flow 5835340), the last
+layout with `SIGNOFF PASS`, and the second is run 38 (RTL 0769d0c, flow
+546bda6), the layout of this commit's RTL. For run 38, `signoff` stands for
+the parts of the sign-off command that were run on it
+(`runs/signoff_run38_partial.txt`), and a dash marks a figure that only the
+whole sign-off run gives. Testbench figures of this RTL come from the
+function run (the sign-off command's lock, design, bench, coverage and
+mutant checks, `runs/signoff_function_0769d0c.txt`). Paths through the SRAM
+macros, power and IR drop rest on the fakeram views, which are a single
+typical abstract, so those figures are estimates.
 
-| Target | Specification's limit | Measured | From |
-|---|---|---|---|
-| Clocks | core_clk 1.1 GHz, port_clk 1.2 GHz asynchronous to it, scan shift 200 MHz | 909 ps, 833 ps and 5 ns in every mode's SDC, sdc check passes | signoff |
-| Uncertainty | 30 ps setup, 10 ps hold | 30 ps and 10 ps on both clocks in every mode | signoff |
-| Clock skew | 80 ps in each domain | 53.0 ps core_clk, 18.3 ps port_clk (SS) | check-clocks |
-| Clock slew | 60 ps | 53.1 ps core_clk, 43.5 ps port_clk (SS), no pin over in any mode or corner | check-clocks |
-| Data slew | 100 ps | no pin over (electrical check) | signoff |
-| Setup, every mode at SS, TT and FF | not negative | worst +2.4 ps (SS func), +40.1 ps (SS func_bol) | report-timing |
-| Hold, every mode at SS, TT and FF | not negative | worst +5.1 ps (FF func), +10.5 ps (FF func_bol), +5.6 ps (FF shift) | report-timing |
-| Host lanes, south edge | 360 ps | on the south edge, port slack +15.9 ps setup, +8.4 ps hold | report-timing, check-final |
-| Command and ingress, west edge | 450 ps | on the west edge, port slack +10.8 ps setup, +10.3 ps hold | report-timing, check-final |
-| Egress, east edge | 400 ps of port_clk | on the east edge, port slack +6.0 ps setup, +17.4 ps hold | report-timing, check-final |
-| Modes and scan | functional and scan shift, full scan, clock gating | four modes timed, 16 chains with 21,617 flops | report-timing, scan-sim |
-| Scan shift simulation | every chain shifts | pass, 2,431 bits checked at scan_out | scan-sim |
-| Four-state reset simulation | no control output unknown after reset | pass, control outputs known from edge 5 | reset-sim |
-| Outline | 2:1 at 52% starting utilization, die at most 44,748 um2 | die 298.08 x 150.12 um (44,748 um2) | signoff |
-| Keep-out | 20 x 20 um, north-east corner | in place | check-final |
-| Routing layers | signals on M1 to M7, power on M8 and M9 | no signal wire above M7 | check-final |
-| Static IR drop | 2% a rail (2 mW a 64x256 macro, 1.5 mW another) | 1.06% VDD, 1.25% VSS at 79.4 mW (estimate); `make report-ir` reads 1.02% and 1.10% at 78.7 mW | signoff, report-ir |
-| SLVT share | at most 35% of cells | 3.5% of 168,925 cells | check-final |
-| Clock trunk wire on M6 and M7 | at least 95% | **92.7%** of 10,137.2 um, missed | check-clocks |
-| Gather (`bench_gather_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
-| Scatter (`bench_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
-| Indexed gather (`bench_indexed_gather_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
-| Indexed gather beside an open, idle indexed scatter (`bench_indexed_gather_open_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
-| Several contexts in turn | 3,960, and the header-beat limits for short gather packets (3,456 and 1,980 for 4- and 1-beat packets) | run 30's RTL **missed** (gather 3,820 with 64-beat packets, scatter 1,000 with 1-beat packets); this commit's RTL: four gather contexts 4,000, 3,998, 3,492 and 2,002 with 64-, 12-, 4- and 1-beat packets, two 4,000, 4,000, 3,490 and 2,000, scatter 4,000 for two, three and four contexts at every length | function run of 0769d0c |
-| Indexed, both directions, offset arrays on a line at L = 120 | 1,980 each | run 30's RTL 1,960 for the gather; this commit's RTL 2,000 and 2,000 | function run of 0769d0c |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches; this commit's RTL 99.4% and 99.4% | signoff, function run of 0769d0c |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20; this commit's RTL 27 of 30, 19 of 20 | signoff, function run of 0769d0c |
-| Cells | about 50,000 placed, corrected in the plan to about 127,000 synthesized and 155,000 placed | 126,630 synthesized, 157,176 placed, 174,037 routed; this commit's RTL 134,876 synthesized, 166,448 placed, 185,878 after the global route (run 36) | signoff, runs.csv |
-| Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | signoff |
+| Target | Specification's limit | Run 30 | Run 38 | From |
+|---|---|---|---|---|
+| Clocks | core_clk 1.1 GHz, port_clk 1.2 GHz asynchronous to it, scan shift 200 MHz | 909 ps, 833 ps and 5 ns in every mode's SDC, sdc check passes | the same SDC; sdc check not run | signoff |
+| Uncertainty | 30 ps setup, 10 ps hold | 30 ps and 10 ps on both clocks in every mode | the same SDC | signoff |
+| Clock skew | 80 ps in each domain | 53.0 ps core_clk, 18.3 ps port_clk (SS) | 61.5 ps, 18.0 ps (SS) | check-clocks |
+| Clock slew | 60 ps | 53.1 ps core_clk, 43.5 ps port_clk (SS), no pin over in any mode or corner | 54.2 ps, 45.4 ps (SS), no pin over | check-clocks |
+| Data slew | 100 ps | no pin over (electrical check) | no pin over (electrical check) | signoff |
+| Setup, every mode at SS, TT and FF | not negative | worst +2.4 ps (SS func), +40.1 ps (SS func_bol) | +3.5 ps (SS func), +53.0 ps (SS func_bol) | report-timing |
+| Hold, every mode at SS, TT and FF | not negative | worst +5.1 ps (FF func), +10.5 ps (FF func_bol), +5.6 ps (FF shift) | +2.7 ps (FF func), +7.6 ps (FF func_bol), +2.2 ps (FF shift) | report-timing |
+| Host lanes, south edge | 360 ps | on the south edge, port slack +15.9 ps setup, +8.4 ps hold | on the south edge, +9.7 ps, +2.7 ps | report-timing, check-final |
+| Command and ingress, west edge | 450 ps | on the west edge, port slack +10.8 ps setup, +10.3 ps hold | on the west edge, +18.6 ps, +3.9 ps | report-timing, check-final |
+| Egress, east edge | 400 ps of port_clk | on the east edge, port slack +6.0 ps setup, +17.4 ps hold | on the east edge, +19.8 ps, +16.3 ps | report-timing, check-final |
+| Modes and scan | functional and scan shift, full scan, clock gating | four modes timed, 16 chains with 21,617 flops | four modes, 16 chains with 23,530 flops | report-timing, scan-sim |
+| Scan shift simulation | every chain shifts | pass, 2,431 bits checked at scan_out | pass, 2,550 bits | scan-sim |
+| Four-state reset simulation | no control output unknown after reset | pass, control outputs known from edge 5 | pass, known from edge 5 | reset-sim |
+| Outline | 2:1 at 52% starting utilization, die at most 44,748 um2 | die 298.08 x 150.12 um (44,748 um2) | the same die, 55.2% starting utilization | signoff, check-floorplan |
+| Keep-out | 20 x 20 um, north-east corner | in place | in place | check-final |
+| Routing layers | signals on M1 to M7, power on M8 and M9 | no signal wire above M7 | no signal wire above M7 | check-final |
+| Static IR drop | 2% a rail (2 mW a 64x256 macro, 1.5 mW another) | 1.06% VDD, 1.25% VSS at 79.4 mW (estimate); `make report-ir` reads 1.02% and 1.10% at 78.7 mW | 1.03% VDD, 1.11% VSS at 81.4 mW by `make report-ir` (estimate) | signoff, report-ir |
+| SLVT share | at most 35% of cells | 3.5% of 168,925 cells | 3.5% of 180,026 cells | check-final |
+| Clock trunk wire on M6 and M7 | at least 95% | **92.7%** of 10,137.2 um, missed | **91.8%** of 11,610.6 um, missed | check-clocks |
+| Gather (`bench_gather_elements_per_kcycle`) | at least 3,960 | 4,000 | 4,000 | signoff, function run |
+| Scatter (`bench_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | 4,000 | signoff, function run |
+| Indexed gather (`bench_indexed_gather_elements_per_kcycle`) | at least 3,960 | 4,000 | 4,000 | signoff, function run |
+| Indexed gather beside an open, idle indexed scatter (`bench_indexed_gather_open_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | 4,000 | signoff, function run |
+| Several contexts in turn | 3,960, and the header-beat limits for short gather packets (3,456 and 1,980 for 4- and 1-beat packets) | **missed** (gather 3,820 with 64-beat packets, scatter 1,000 with 1-beat packets) | four gather contexts 4,000, 3,998, 3,492 and 2,002 with 64-, 12-, 4- and 1-beat packets, two 4,000, 4,000, 3,490 and 2,000; scatter 4,000 for two, three and four contexts at every length | function run |
+| Indexed, both directions, offset arrays on a line at L = 120 | 1,980 each | 1,960 for the gather | 2,000 and 2,000 | function run |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | 99.4% and 99.4% | signoff, function run |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | signoff, function run |
+| Cells | about 50,000 placed, corrected in the plan to about 127,000 synthesized and 155,000 placed | 126,630 synthesized, 157,176 placed, 174,037 routed | 134,876, 166,315, 185,138 | signoff, runs.csv |
+| Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | not run as a whole | signoff |
 
-Throughput is in elements per kcycle. In the last column, signoff means the
-sign-off run of run 30 (`runs/signoff_run30.txt`), the function run is the
-sign-off command's lock, design, bench, coverage and mutant checks on this
-commit's RTL (`runs/signoff_function_0769d0c.txt`), and the other names are
-make targets on the routed block, with excerpts in `runs/`
-(`routed_timing.txt`, `routed_clocks.txt`, `routed_ir.txt`). The history
-of the runs is kept in `runs/runs.csv` and the records in `runs/`, chiefly
+Throughput is in elements per kcycle. Signoff means the sign-off run of run
+30 (`runs/signoff_run30.txt`) in the run 30 column. The other names in the
+last column are make targets on the routed block, with excerpts in `runs/`:
+`routed_timing.txt`, `routed_clocks.txt` and `routed_ir.txt` for run 38,
+and the same names with `_run30` for run 30. The history of the runs is
+kept in `runs/runs.csv` and the records in `runs/`, chiefly
 `runs/routing.rst`. Release 1.0 (run 23, RTL 1e6d1bc) predates the port
 fault repairs; its figures are in `runs/signoff_run23.txt`.
 
 ## Open items
 
-**Sign-off of this RTL.** Run 36 is routed with its ECO (see *Status*).
-The next steps are the whole sign-off command on
-the routed block (about four hours), `make check-final`, `scan-sim`,
-`reset-sim` and `check-clocks`, the reports and the views. Until then the
-layout figures in this README are run 30's, whose RTL lacks the
-context-change repair and the index window of this commit. No ECO script or
-metal-change patch of run 30 is kept outside the flow, because its routed
-ECO is a stage of the flow.
+**Sign-off of this RTL.** Run 38 is routed with its ECO, and the project's
+own checks and reports pass on it but for the trunk share (see *Status*).
+The whole sign-off command (about four hours) has not been run on it, so
+the last `SIGNOFF PASS` is still run 30's, whose RTL lacks the
+context-change repair and the index window of this commit. The routed ECO
+is a stage of the flow, so no separate ECO script or metal-change patch is
+kept.
 
 **Scatter packet start after restarts in the split ring.** This weakness was
 found by reading the RTL and has not been shown by a test. The plan (*Index
@@ -150,13 +165,19 @@ trial with larger leaf clusters and tree buffers kept clear of the power
 straps (run 26) reached 93.2% and was left out, since its clock slew came
 within 1 ps of the limit on the estimate and its setup within 0.1 ps.
 
-**Hold margin for flat timing at the top level.** Run 30 holds +5.1 ps
-at FF in func and +5.6 ps in shift, and +10.5 ps in func_bol and shift_bol,
-on its extraction (`runs/routed_timing.txt`). A top level that times the
-block flat can see up to about 5 ps less hold at its registers
-(integration notes), so the margin in func is about used up. The flow pads
-hold to 15 ps on the global-route estimate in two rounds, and the routed
-ECO swaps a register's leaf buffer where no pad fits.
+**Hold margin for flat timing at the top level.** Run 38 holds +2.7 ps at
+FF in func and +2.2 ps in shift, and +7.6 ps in func_bol and shift_bol, on
+its extraction (`runs/routed_timing.txt`), less than run 30's +5.1 ps and
++5.6 ps. A top level that times the block flat can see up to about 5 ps
+less hold at its registers (integration notes), so the margin in func and
+shift is used up there. The worst paths are input ports on the south edge
+(`host_rd_rsp_valid[3]` to `u_tracker.rsp_valid[3]`). The flow pads hold to
+15 ps on the global-route estimate in two rounds, and the routed ECO's
+swaps left +5.4 ps on the extraction before its reroute. The extraction
+after the reroute reads +2.7 ps in `make report-timing`, whose sessions
+load each corner's libraries alone; the difference has not been traced, and
+no stage of the flow times the final extraction (`make report-timing`
+does).
 
 ## Machine and run time
 
@@ -164,9 +185,10 @@ The detailed route runs alone on the machine at 14 threads. It peaked at
 49.0 GB in 2 h 49 min in run 23 (about 7 GB of it in swap), and at 47.8 GB
 in a clean build of e53f606. Run 25's route, with the trunk changes above
 and about 8,800 more hold cells, peaked at 26.3 GB and converged in 35
-minutes after seven iterations, and run 30's peaked at 26.4 GB in 55
-minutes after six. The routed ECO of run 30 routed two nets again and
-peaked at 33.0 GB. Which change made the difference to run 23 was not
+minutes after seven iterations, run 30's peaked at 26.4 GB in 55 minutes
+after six, and run 37's at 28.5 GB in 44 minutes after eight. The routed
+ECO routes its changed nets again and peaked at 33.0 GB in run 30 and 35.2
+GB in run 38. Which change made the difference to run 23 was not
 isolated, so the earlier peak is still possible. On a 48 GB machine you
 need a swap file of about 32 GB. The route and ECO stages stop before
 routing when the free memory is below their estimate (about 45 GB),
@@ -178,8 +200,8 @@ unless `GSE_ROUTE_SWAP=1` is set. For example:
     sudo swapon /swapfile
     GSE_ROUTE_SWAP=1 make signoff
 
-The stages of run 25 took about 1 h 45 min from an empty build folder to the
-routed block with its ECO. The sign-off run of run 23 took 2 h 53 min, and
+The stages of run 37 took about 2 h 25 min from the floorplan to the routed
+block with its ECO, and run 38's ECO 25 minutes. The sign-off run of run 23 took 2 h 53 min, and
 that of run 30 4 h 15 min at `-j 12` on a machine shared with other runs,
 most of it in four timing audits of about 35 minutes each, one at a time.
 
@@ -270,11 +292,11 @@ sign-off command and misses the trunk target, so it is not signed off as a
 whole. Its `make signoff` ran with `ECO_SWAPS_ONLY=1`, which changed
 nothing because the swaps closed every miss.
 
-No release has been made since. Run 30's sign-off run above is the present
-state of the block (RTL 91bac64, flow 5835340). It ran on a build folder
-whose stages were built in separate steps, with the placement and tree
-stages of run 27, which had the same inputs, and not from an empty folder.
-`signoff run --release` has not been run on it, since the trunk target is
-open and its RTL lacks the context-change repair and the index window of
-this commit. The routed ECO is a stage of the
-flow, so no separate ECO script or metal-change patch is kept.
+No release has been made since. Run 30's sign-off run is the last
+`SIGNOFF PASS` (RTL 91bac64, flow 5835340). It ran on a build folder whose
+stages were built in separate steps, with the placement and tree stages of
+run 27, which had the same inputs, and not from an empty folder. Run 38,
+the layout of this commit's RTL, has not had the whole sign-off run.
+`signoff run --release` has not been run on either, since the trunk target
+is open. The routed ECO is a stage of the flow, so no separate ECO script or
+metal-change patch is kept.
