@@ -9,13 +9,10 @@ for the chip's aging and thermal monitor. The behaviour at the ports is
 specified on the *Interface* page, and the floorplan and budgets behind it
 are on the *Plan* page.
 
-The views of this release are built from the routed database of run 38 (RTL
-0769d0c), which has not yet been through the whole sign-off command. The last
-layout that passed it (``SIGNOFF PASS``) is run 30, of RTL 91bac64, which
-lacks the repair of the cycles lost at each change of context and the index
-window for offset arrays that start on a line. The block is therefore not
-signed off as a whole. The items still open are listed in *Open items* at
-the end of this page.
+The views are built from the routed database of run 38 (RTL 0769d0c, flow
+546bda6), which passes the sign-off command (``SIGNOFF PASS``). The block
+misses its clock trunk target and is therefore not signed off as a whole.
+The items still open are listed in *Open items* at the end of this page.
 
 Outline
 -------
@@ -95,12 +92,11 @@ the block's drop must be analysed again.
 The specification's limit on static drop is 2% of each rail (14 mV at
 0.70 V), and it is shared between the levels because their drops add. The
 block holds its own drop, from the M9 landing points down to the cells,
-within that 2%. On run 38, ``make report-ir`` measures 1.03% on VDD and
-1.11% on VSS at 81.4 mW, with the bench workload's activity from the
-sign-off run of run 36, which has the same RTL and synthesis
-(``runs/routed_ir.txt``). The sign-off run of run 30 measured 1.06% and
-1.25% at 79.4 mW on its RTL. These figures are estimates, since they include
-the macro power. The package, the bumps and the
+within that 2%. The sign-off run of run 38 measures 1.07% on VDD and
+1.26% on VSS at 81.7 mW with the bench workload's activity
+(``runs/signoff_run38.txt``), and ``make report-ir`` on the same layout
+1.03% and 1.11% at 81.4 mW (``runs/routed_ir.txt``). These figures are
+estimates, since they include the macro power. The package, the bumps and the
 chip's grid above M9 must fit in what the chip's own budget leaves after the
 block's share.
 
@@ -115,8 +111,8 @@ block's share.
      - 1.5 mW each
    * - Macros in all
      - 17.5 mW
-   * - Whole block, run 38, ``make report-ir``
-     - 81.4 mW
+   * - Whole block, run 38, sign-off run (``make report-ir``)
+     - 81.7 mW (81.4 mW)
 
 The macro figures are the specification's and replace what the fakeram
 Liberty files give.
@@ -298,12 +294,10 @@ own. Every figure that rests on them is an estimate:
 Open items
 ----------
 
-Run 30 (RTL 91bac64, flow 5835340) passes the sign-off command: its run
-gave ``SIGNOFF PASS`` with 28 checks passing (``runs/signoff_run30.txt``).
-Run 38 (RTL 0769d0c, flow 546bda6) lays out this release's RTL in the same
-outline. The project's own checks and reports pass on it but for the trunk
-share, and the parts of the sign-off command run on it are listed in
-``runs/signoff_run38_partial.txt``.
+Run 38 (RTL 0769d0c, flow 546bda6) passes the sign-off command: its run
+gave ``SIGNOFF PASS`` with 28 checks passing and six not applicable
+(``runs/signoff_run38.txt``). The project's own checks and reports pass on
+it but for the trunk share.
 
 .. list-table::
    :header-rows: 1
@@ -311,10 +305,7 @@ share, and the parts of the sign-off command run on it are listed in
    * - Item
      - State
    * - Every check of the sign-off command
-     - Run 30: pass (``SIGNOFF PASS``). Run 38: the whole run has not been
-       made (about four hours); the groups run on it pass
-       (``runs/signoff_run38_partial.txt``), and rtl, macros, exceptions,
-       constrained, clocks, sdc and goals were not run.
+     - Run 38: pass (``SIGNOFF PASS``).
    * - Slack
      - Run 38: setup and hold met in every mode and corner on the
        extraction (setup +3.5 ps at SS ``func``, hold +2.7 ps at FF
@@ -327,8 +318,7 @@ share, and the parts of the sign-off command run on it are listed in
        45.4 ps on ``port_clk`` at SS (limit 60); skew 61.5 and 18.0 ps
        (limit 80).
    * - Clock trunk layers (project's clock check)
-     - Open: 91.8% of the trunk wire on M6 and M7 in run 38 and 92.7% in
-       run 30 (limit 95%). The flow moves registers off trunk nets in the
+     - Open: 91.8% of the trunk wire on M6 and M7 in run 38 (limit 95%). The flow moves registers off trunk nets in the
        tree stage, keeps the trunk rule on M6 and M7 only, and raises every
        trunk guide to M6 and M7 before the detailed route. The rest is the
        climb from each tree buffer's pin to the trunk, about 0.5 um of M2

@@ -1,16 +1,16 @@
 # Timing, slew and hold ECO on the routed gse
 #
 # Two parts. First, threshold-voltage swaps: each fix swaps a cell for its twin of another threshold voltage, which
-# shares footprint and pins, so the routing stays as it is and no cell moves. Hold misses at the fast corner take
-# slower (RVT) cells on their data path, where setup at the slow corner has room; slew misses take a faster (SLVT)
-# driver. Second, what swaps leave: data slew misses go to the resizer's design repair, clock pins over the tree's slew
-# target get a stronger driver, and hold misses get delay cells. The unchanged cells are locked while the new and
-# resized ones are legalized, the wires of every net whose pins changed or moved are destroyed, and the global and
-# detailed routers route them again incrementally. In run 21 the swaps alone left hold at -13.4 ps at the fast corner
-# (459 endpoints, scan inputs fed by the previous flop of the chain), 33 data pins over 100 ps of slew at the slow
-# corner, and six clock pins at 65.1 ps. An earlier trial that inserted buffers on a routed database and routed without
-# destroying the wires of the nets nearby left nets open (DRT-0206); the router's pin-access stop (DRT-1231) is met by
-# destroying the wires of the nets it names and routing again.
+# shares footprint and pins, so the routing stays as it is and no cell moves. Hold misses at the fast corner take slower
+# (RVT) cells on their data path, where setup at the slow corner has room; slew misses take a faster (SLVT) driver.
+# Second, what swaps leave: the driver of each net still over the data slew target gets twice its drive or more, clock
+# pins over the tree's slew target get a stronger driver, and hold misses get delay cells. The unchanged cells are
+# locked while the new and resized ones are legalized, the wires of every net whose pins changed or moved are destroyed,
+# and the global and detailed routers route them again incrementally. In run 21 the swaps alone left hold at -13.4 ps at
+# the fast corner (459 endpoints, scan inputs fed by the previous flop of the chain), 33 data pins over 100 ps of slew
+# at the slow corner, and six clock pins at 65.1 ps. An earlier trial that inserted buffers on a routed database and
+# routed without destroying the wires of the nets nearby left nets open (DRT-0206); the router's pin-access stop
+# (DRT-1231) is met by destroying the wires of the nets it names and routing again.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]

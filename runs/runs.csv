@@ -92,4 +92,4 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 37,RTL 0769d0c (8 threads),global route,5.0,13.1,0.0,5.9,0,,22888.4,185138,31,routing.rst
 37,RTL 0769d0c (14 threads),detailed route: 8 iterations to 0 violations (28.5 GB); on the extraction,3.5,24.9,0.0,4.1,,0,22888.4,185138,44,routing.rst
 37,RTL 0769d0c (flow 28e8e4d; 14 threads),routed ECO: 3 cells to RVT for hold; 26 slew drivers to SLVT; 2 slew drivers and 3 clock drivers sized up; 10 nets routed again to 0 violations (34.5 GB); on the extraction after it: sign-off electrical fails on 2 pins at 101.8 and 101.4 ps,3.5,19.8,0.0,2.6,,0,22740,185138,30,routing.rst
-38,RTL 0769d0c (flow 546bda6; run 37's route; 14 threads),routed ECO to 95 ps of data slew: 3 cells to RVT for hold; 73 slew drivers to SLVT; 6 slew drivers and 3 clock drivers sized up; 18 nets routed again to 0 violations (35.2 GB); on the extraction after it,3.5,19.8,0.0,2.7,,0,,185138,25,routing.rst
+38,RTL 0769d0c (flow 546bda6; run 37's route; 14 threads),routed ECO to 95 ps of data slew: 3 cells to RVT for hold; 73 slew drivers to SLVT; 6 slew drivers and 3 clock drivers sized up; 18 nets routed again to 0 violations (35.2 GB); on the extraction after it; whole sign-off run: SIGNOFF PASS (28 checks pass; six N/A),3.5,19.8,0.0,2.7,,0,,185138,25,routing.rst

@@ -21,111 +21,94 @@ packets, the write fence, egress after a core reset, short gather packets,
 offset arrays that start inside a line, and the cycles lost at each change
 of context) and of the index window for offset arrays that start on a line,
 at commit 0769d0c. The testbench holds a test of each, and the sign-off
-bench now judges the rates of several contexts in turn. On this RTL `make
-bench-16` passes its 12 runs at 16 and at 4 contexts, `make bench-wrong`
-sees each of its checks fail on a wrong expectation, and the sign-off
-command's lock, design, bench, coverage and mutant checks pass with four
-surviving mutants (`runs/signoff_function_0769d0c.txt`). The gather
-context-turn cases across 4 GiB boundaries fail, with a wrong read address,
-when any one of the three bypasses of the cursor's high half is switched off
-in a copy of the RTL.
+bench judges the rates of several contexts in turn. On this RTL `make
+bench-16` passes its 12 runs at 16 and at 4 contexts, and `make
+bench-wrong` sees each of its checks fail on a wrong expectation. The
+gather context-turn cases across 4 GiB boundaries fail, with a wrong read
+address, when any one of the three bypasses of the cursor's high half is
+switched off in a copy of the RTL.
 
 Run 38 lays this RTL out in the outline fixed at RTL freeze (298.08 x
-150.12 um), where its standard cells start at 55.2% utilization instead of
-52%. It is the detailed route of run 37 (flow of commit 28e8e4d) with the
-routed ECO of commit 546bda6, which repairs data slew to 95 ps. On its
-extraction `make report-timing` reads setup +3.5 ps (SS `func`) and hold
-+2.7 ps (FF `func`), with nothing failing in any mode or corner. `make
-check-final`, `scan-sim` and `reset-sim` pass on it, and `make
-check-clocks` passes all but the trunk share (91.8%). `make views` writes
-every view and `make check-views` reads each back. The groups of the
-sign-off command run on it pass, electrical and slack among them
-(`runs/signoff_run38_partial.txt`).
-The whole sign-off command has not been run on run 38 (about four hours),
-so this RTL is **not signed off**.
+150.12 um), where its standard cells start at 55.2% utilization. It was
+built by the flow of commit 546bda6: the detailed route of run 37 and the
+routed ECO, which repairs data slew to 95 ps. The sign-off command gives
+`SIGNOFF PASS` on it, with 28 checks passing and the rest not
+applicable (`runs/signoff_run38.txt`, figures in `runs/signoff.csv`), four
+mutants surviving. On its extraction `make report-timing` reads setup
++3.5 ps (SS `func`) and hold +2.7 ps (FF `func`), with nothing failing in
+any mode or corner. `make check-final`, `scan-sim` and `reset-sim` pass on
+it, `make views` writes every view and `make check-views` reads each back.
+`make check-clocks` passes all but the trunk share: 91.8% of the clock
+trunk wire is on M6 and M7, against at least 95%. The block is therefore
+**not signed off** as a whole.
 
-Run 37, with the ECO of commit 28e8e4d, failed the sign-off command's
-electrical check on two pins at 101.4 and 101.8 ps, which its ECO's cell
-changes had pushed over the limit. Run 36, the layout before, is not used.
-The floorplan then sized the die from each synthesis, so it grew to 306.72
-x 154.44 um, over the outline fixed at RTL freeze, and its routed ECO called
-the resizer's design repair, which resized a hold pad and left -17.9 ps of
-hold on one input path and two pins over the slew limit. The flow now holds
-the die at the fixed outline and gives a slew miss's net a stronger driver
-instead (`runs/routing.rst`, *Run 36* to *Run 38*).
-
-The last layout with `SIGNOFF PASS` is run 30, of RTL 91bac64, which has the
-first seven repairs but loses three cycles at each change of context and
-whose index window misses the indexed rate for line-aligned offset arrays at
-L = 120. Its sign-off run passed 28 checks (`runs/signoff_run30.txt`,
-figures in `runs/signoff.csv`), `make check-final`, `scan-sim` and
-`reset-sim` pass on it, `make check-views` reads every view back, and `make
-check-clocks` passes all but the trunk share, 92.7% of the clock trunk wire
-on M6 and M7 against at least 95%. The block is therefore **not signed off**.
+The flow of this commit differs from that of 546bda6 only in the header
+comment of `flow/eco.tcl`. The stage keys follow the content of their
+inputs, so `make` on run 38's build folder runs the routed ECO again. Run
+once more at 14 threads, it wrote the same database, DEF and netlist byte
+for byte, and the inputs of every later stage stayed the same.
 
 ## Targets and measured results
 
-The first figure column is run 30 (RTL 91bac64, flow 5835340), the last
-layout with `SIGNOFF PASS`, and the second is run 38 (RTL 0769d0c, flow
-546bda6), the layout of this commit's RTL. For run 38, `signoff` stands for
-the parts of the sign-off command that were run on it
-(`runs/signoff_run38_partial.txt`), and a dash marks a figure that only the
-whole sign-off run gives. Testbench figures of this RTL come from the
-function run (the sign-off command's lock, design, bench, coverage and
-mutant checks, `runs/signoff_function_0769d0c.txt`). Paths through the SRAM
-macros, power and IR drop rest on the fakeram views, which are a single
-typical abstract, so those figures are estimates.
+The figures are those of run 38 (RTL 0769d0c, flow 546bda6). Signoff means
+its sign-off run (`runs/signoff_run38.txt`), whose bench, coverage and
+mutant checks ran on this RTL. The other names in the last column are make
+targets on the routed block, with excerpts in `runs/`: `routed_timing.txt`,
+`routed_clocks.txt` and `routed_ir.txt`. Paths through the SRAM macros,
+power and IR drop rest on the fakeram views, which are a single typical
+abstract, so those figures are estimates. Throughput is in elements per
+kcycle.
 
-| Target | Specification's limit | Run 30 | Run 38 | From |
-|---|---|---|---|---|
-| Clocks | core_clk 1.1 GHz, port_clk 1.2 GHz asynchronous to it, scan shift 200 MHz | 909 ps, 833 ps and 5 ns in every mode's SDC, sdc check passes | the same SDC; sdc check not run | signoff |
-| Uncertainty | 30 ps setup, 10 ps hold | 30 ps and 10 ps on both clocks in every mode | the same SDC | signoff |
-| Clock skew | 80 ps in each domain | 53.0 ps core_clk, 18.3 ps port_clk (SS) | 61.5 ps, 18.0 ps (SS) | check-clocks |
-| Clock slew | 60 ps | 53.1 ps core_clk, 43.5 ps port_clk (SS), no pin over in any mode or corner | 54.2 ps, 45.4 ps (SS), no pin over | check-clocks |
-| Data slew | 100 ps | no pin over (electrical check) | no pin over (electrical check) | signoff |
-| Setup, every mode at SS, TT and FF | not negative | worst +2.4 ps (SS func), +40.1 ps (SS func_bol) | +3.5 ps (SS func), +53.0 ps (SS func_bol) | report-timing |
-| Hold, every mode at SS, TT and FF | not negative | worst +5.1 ps (FF func), +10.5 ps (FF func_bol), +5.6 ps (FF shift) | +2.7 ps (FF func), +7.6 ps (FF func_bol), +2.2 ps (FF shift) | report-timing |
-| Host lanes, south edge | 360 ps | on the south edge, port slack +15.9 ps setup, +8.4 ps hold | on the south edge, +9.7 ps, +2.7 ps | report-timing, check-final |
-| Command and ingress, west edge | 450 ps | on the west edge, port slack +10.8 ps setup, +10.3 ps hold | on the west edge, +18.6 ps, +3.9 ps | report-timing, check-final |
-| Egress, east edge | 400 ps of port_clk | on the east edge, port slack +6.0 ps setup, +17.4 ps hold | on the east edge, +19.8 ps, +16.3 ps | report-timing, check-final |
-| Modes and scan | functional and scan shift, full scan, clock gating | four modes timed, 16 chains with 21,617 flops | four modes, 16 chains with 23,530 flops | report-timing, scan-sim |
-| Scan shift simulation | every chain shifts | pass, 2,431 bits checked at scan_out | pass, 2,550 bits | scan-sim |
-| Four-state reset simulation | no control output unknown after reset | pass, control outputs known from edge 5 | pass, known from edge 5 | reset-sim |
-| Outline | 2:1 at 52% starting utilization, die at most 44,748 um2 | die 298.08 x 150.12 um (44,748 um2) | the same die, 55.2% starting utilization | signoff, check-floorplan |
-| Keep-out | 20 x 20 um, north-east corner | in place | in place | check-final |
-| Routing layers | signals on M1 to M7, power on M8 and M9 | no signal wire above M7 | no signal wire above M7 | check-final |
-| Static IR drop | 2% a rail (2 mW a 64x256 macro, 1.5 mW another) | 1.06% VDD, 1.25% VSS at 79.4 mW (estimate); `make report-ir` reads 1.02% and 1.10% at 78.7 mW | 1.03% VDD, 1.11% VSS at 81.4 mW by `make report-ir` (estimate) | signoff, report-ir |
-| SLVT share | at most 35% of cells | 3.5% of 168,925 cells | 3.5% of 180,026 cells | check-final |
-| Clock trunk wire on M6 and M7 | at least 95% | **92.7%** of 10,137.2 um, missed | **91.8%** of 11,610.6 um, missed | check-clocks |
-| Gather (`bench_gather_elements_per_kcycle`) | at least 3,960 | 4,000 | 4,000 | signoff, function run |
-| Scatter (`bench_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | 4,000 | signoff, function run |
-| Indexed gather (`bench_indexed_gather_elements_per_kcycle`) | at least 3,960 | 4,000 | 4,000 | signoff, function run |
-| Indexed gather beside an open, idle indexed scatter (`bench_indexed_gather_open_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | 4,000 | signoff, function run |
-| Several contexts in turn | 3,960, and the header-beat limits for short gather packets (3,456 and 1,980 for 4- and 1-beat packets) | **missed** (gather 3,820 with 64-beat packets, scatter 1,000 with 1-beat packets) | four gather contexts 4,000, 3,998, 3,492 and 2,002 with 64-, 12-, 4- and 1-beat packets, two 4,000, 4,000, 3,490 and 2,000; scatter 4,000 for two, three and four contexts at every length | function run |
-| Indexed, both directions, offset arrays on a line at L = 120 | 1,980 each | 1,960 for the gather | 2,000 and 2,000 | function run |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | 99.4% and 99.4% | signoff, function run |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | signoff, function run |
-| Cells | about 50,000 placed, corrected in the plan to about 127,000 synthesized and 155,000 placed | 126,630 synthesized, 157,176 placed, 174,037 routed | 134,876, 166,315, 185,138 | signoff, runs.csv |
-| Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | not run as a whole | signoff |
+| Target | Specification's limit | Run 38 | From |
+|---|---|---|---|
+| Clocks | core_clk 1.1 GHz, port_clk 1.2 GHz asynchronous to it, scan shift 200 MHz | 909 ps, 833 ps and 5 ns in every mode's SDC | signoff |
+| Uncertainty | 30 ps setup, 10 ps hold | 30 ps and 10 ps on both clocks in every mode | signoff |
+| Clock skew | 80 ps in each domain | 61.5 ps core_clk, 18.0 ps port_clk (SS) | check-clocks |
+| Clock slew | 60 ps | 54.2 ps core_clk, 45.4 ps port_clk (SS), no pin over in any mode or corner | check-clocks |
+| Data slew | 100 ps | no pin over | signoff |
+| Setup, every mode at SS, TT and FF | not negative | worst +3.5 ps (SS func), +53.0 ps (SS func_bol) | report-timing |
+| Hold, every mode at SS, TT and FF | not negative | worst +2.7 ps (FF func), +2.2 ps (FF shift), +7.6 ps (FF func_bol) | report-timing |
+| Host lanes, south edge | 360 ps | on the south edge, port slack +9.7 ps setup, +2.7 ps hold | report-timing, check-final |
+| Command and ingress, west edge | 450 ps | on the west edge, port slack +18.6 ps setup, +3.9 ps hold | report-timing, check-final |
+| Egress, east edge | 400 ps of port_clk | on the east edge, port slack +19.8 ps setup, +16.3 ps hold | report-timing, check-final |
+| Modes and scan | functional and scan shift, full scan, clock gating | four modes timed, 16 chains with 23,530 flops | report-timing, scan-sim |
+| Scan shift simulation | every chain shifts | pass, 2,550 bits checked at scan_out | scan-sim |
+| Four-state reset simulation | no control output unknown after reset | pass, control outputs known from edge 5 | reset-sim |
+| Outline | 2:1 at 52% starting utilization, die at most 44,748 um2 | die 298.08 x 150.12 um (44,748 um2), 55.2% starting utilization | signoff, check-floorplan |
+| Keep-out | 20 x 20 um, north-east corner | in place | check-final |
+| Routing layers | signals on M1 to M7, power on M8 and M9 | no signal wire above M7 | check-final |
+| Static IR drop | 2% a rail (2 mW a 64x256 macro, 1.5 mW another) | 1.07% VDD, 1.26% VSS at 81.7 mW in the sign-off run; `make report-ir` reads 1.03% and 1.11% at 81.4 mW (estimate) | signoff, report-ir |
+| SLVT share | at most 35% of cells | 3.5% of 180,026 cells | check-final |
+| Clock trunk wire on M6 and M7 | at least 95% | **91.8%** of 11,610.6 um, missed | check-clocks |
+| Gather (`bench_gather_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
+| Scatter (`bench_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
+| Indexed gather (`bench_indexed_gather_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
+| Indexed gather beside an open, idle indexed scatter (`bench_indexed_gather_open_scatter_elements_per_kcycle`) | at least 3,960 | 4,000 | signoff |
+| Several contexts in turn | 3,960, and the header-beat limits for short gather packets (3,456 and 1,980 for 4- and 1-beat packets) | four gather contexts 4,000, 3,998, 3,492 and 2,002 with 64-, 12-, 4- and 1-beat packets, two 4,000, 4,000, 3,490 and 2,000; scatter 4,000 for two, three and four contexts at every length | signoff |
+| Indexed, both directions, offset arrays on a line at L = 120 | 1,980 each | 2,000 and 2,000, and 2,000 each with arrays that start 8, 16 or 24 bytes into a line | signoff |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | signoff |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | signoff |
+| Cells | about 50,000 placed, corrected in the plan to about 127,000 synthesized and 155,000 placed | 134,543 synthesized and 180,026 in the layout (sign-off's counts); 166,315 placed before the clock tree | signoff, runs.csv |
+| Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | signoff |
 
-Throughput is in elements per kcycle. Signoff means the sign-off run of run
-30 (`runs/signoff_run30.txt`) in the run 30 column. The other names in the
-last column are make targets on the routed block, with excerpts in `runs/`:
-`routed_timing.txt`, `routed_clocks.txt` and `routed_ir.txt` for run 38,
-and the same names with `_run30` for run 30. The history of the runs is
-kept in `runs/runs.csv` and the records in `runs/`, chiefly
-`runs/routing.rst`. Release 1.0 (run 23, RTL 1e6d1bc) predates the port
-fault repairs; its figures are in `runs/signoff_run23.txt`.
+The history of the runs is kept in `runs/runs.csv` and the records in
+`runs/`, chiefly `runs/routing.rst`. Release 1.0 (run 23, RTL 1e6d1bc)
+predates the port fault repairs; its figures are in
+`runs/signoff_run23.txt`.
 
 ## Open items
 
-**Sign-off of this RTL.** Run 38 is routed with its ECO, and the project's
-own checks and reports pass on it but for the trunk share (see *Status*).
-The whole sign-off command (about four hours) has not been run on it, so
-the last `SIGNOFF PASS` is still run 30's, whose RTL lacks the
-context-change repair and the index window of this commit. The routed ECO
-is a stage of the flow, so no separate ECO script or metal-change patch is
-kept.
+**Clock trunk share.** 91.8% of run 38's clock trunk wire is on M6 and M7,
+against at least 95%. The tree stage (`flow/cts.tcl`) moves every register
+on a trunk net to a leaf net and keeps the trunk rule's double spacing on
+M6 and M7 only, and at the end of the global-route stage
+`flow/trunk_guides.tcl` raises every trunk net's remaining guides to M6 and
+M7. What is left is the climb from each tree buffer's pin to the trunk,
+about 0.5 um of M2 to M5 wire at each of about 1,400 pins, where the router
+makes the step to the trunk's track on M3 to M5 (`runs/routing.rst`, *Run
+25*). A trial with larger leaf clusters and tree buffers kept clear of the
+power straps (run 26) reached 93.2% and was left out, since its clock slew
+came within 1 ps of the limit on the estimate and its setup within 0.1 ps.
 
 **Scatter packet start after restarts in the split ring.** This weakness was
 found by reading the RTL and has not been shown by a test. The plan (*Index
@@ -143,41 +126,18 @@ the split ring read its first row 52 cycles after L + 11, within R. The
 testbench's start-bound checks pass. A repair would let a waiting read go
 ahead of queued line writes or limit the burst to one macro.
 
-**Clock trunk share.** Run 23's layout showed three causes of trunk wire
-below M6: one register (`u_iter.g_walker[1].sign`) on a trunk net, which
-made the global router take the whole net for a leaf net, ten more trunk
-nets that the global router left on M4 and M5, and the climbs from about
-1,500 tree buffer pins up to the trunk. The flow now answers the first two
-ahead of the detailed route:
-
-- The tree stage (`flow/cts.tcl`) moves every register on a trunk net to a
-  leaf net, and keeps the trunk rule's double spacing on M6 and M7 only.
-- At the end of the global-route stage, `flow/trunk_guides.tcl` (sourced by
-  `flow/grt.tcl`) raises every trunk net's remaining guides to M6 and M7.
-
-Run 25, built with these changes from an empty build folder (flow
-d57590b), has all of its trunk guides on M6 and M7 at global route and
-92.7% of its routed trunk wire, and run 30 has 92.7% of 10,137.2 um. That
-is still under 95%. What is left is the climb at each of about 1,400
-buffer pins, 0.46 um of M2 to M5 wire a pin, where the router makes the
-step to the trunk's track on M3 to M5 (`runs/routing.rst`, *Run 25*). A
-trial with larger leaf clusters and tree buffers kept clear of the power
-straps (run 26) reached 93.2% and was left out, since its clock slew came
-within 1 ps of the limit on the estimate and its setup within 0.1 ps.
-
 **Hold margin for flat timing at the top level.** Run 38 holds +2.7 ps at
 FF in func and +2.2 ps in shift, and +7.6 ps in func_bol and shift_bol, on
-its extraction (`runs/routed_timing.txt`), less than run 30's +5.1 ps and
-+5.6 ps. A top level that times the block flat can see up to about 5 ps
-less hold at its registers (integration notes), so the margin in func and
-shift is used up there. The worst paths are input ports on the south edge
-(`host_rd_rsp_valid[3]` to `u_tracker.rsp_valid[3]`). The flow pads hold to
-15 ps on the global-route estimate in two rounds, and the routed ECO's
-swaps left +5.4 ps on the extraction before its reroute. The extraction
-after the reroute reads +2.7 ps in `make report-timing`, whose sessions
-load each corner's libraries alone; the difference has not been traced, and
-no stage of the flow times the final extraction (`make report-timing`
-does).
+its extraction (`runs/routed_timing.txt`). A top level that times the block
+flat can see up to about 5 ps less hold at its registers (integration
+notes), so the margin in func and shift is used up there. The worst paths
+are input ports on the south edge (`host_rd_rsp_valid[3]` to
+`u_tracker.rsp_valid[3]`). The flow pads hold to 15 ps on the global-route
+estimate in two rounds, and the routed ECO's swaps left +5.4 ps on the
+extraction before its reroute. The extraction after the reroute reads +2.7
+ps in `make report-timing`, whose sessions load each corner's libraries
+alone; the difference has not been traced, and no stage of the flow times
+the final extraction (`make report-timing` does).
 
 ## Machine and run time
 
@@ -201,9 +161,10 @@ unless `GSE_ROUTE_SWAP=1` is set. For example:
     GSE_ROUTE_SWAP=1 make signoff
 
 The stages of run 37 took about 2 h 25 min from the floorplan to the routed
-block with its ECO, and run 38's ECO 25 minutes. The sign-off run of run 23 took 2 h 53 min, and
-that of run 30 4 h 15 min at `-j 12` on a machine shared with other runs,
-most of it in four timing audits of about 35 minutes each, one at a time.
+block with its ECO, and run 38's ECO 25 minutes. The sign-off run of run 38
+took 4 h 15 min at `-j 12`. Its last two hours and a half were the macro
+check (75 minutes) and the exception audits (79 minutes, one timing session
+at a time), each on one core.
 
 ## Repeatability
 
@@ -222,15 +183,17 @@ database byte for byte. The detailed route did not repeat:
 | Setup at SS after the ECO | +4.9 ps | +0.7 ps |
 | Hold at FF after the ECO | +0.5 ps | +1.4 ps |
 
-Whether the route repeats exactly at a fixed thread count has not been shown
-yet. Release figures therefore come from a `make signoff` that starts from
+The routed ECO stage of run 38, run a second time at 14 threads on the same
+detailed route, wrote the same database, DEF and netlist byte for byte.
+Whether the detailed route itself repeats exactly at a fixed thread count
+has not been shown yet. Release figures therefore come from a `make signoff` that starts from
 an empty build folder. Release 1.0's ran on run 23's build folder, whose
 stages had been built in separate steps.
 
 ## Using the repository
 
 You need the tools below on the path. `signoff` is the project's sign-off
-command (version 1.6d in runs 23 and 30), and only its `SIGNOFF PASS` counts.
+command (version 1.6d in runs 23, 30 and 38), and only its `SIGNOFF PASS` counts.
 
 | Tool | Used for |
 |---|---|
@@ -292,11 +255,9 @@ sign-off command and misses the trunk target, so it is not signed off as a
 whole. Its `make signoff` ran with `ECO_SWAPS_ONLY=1`, which changed
 nothing because the swaps closed every miss.
 
-No release has been made since. Run 30's sign-off run is the last
-`SIGNOFF PASS` (RTL 91bac64, flow 5835340). It ran on a build folder whose
-stages were built in separate steps, with the placement and tree stages of
-run 27, which had the same inputs, and not from an empty folder. Run 38,
-the layout of this commit's RTL, has not had the whole sign-off run.
-`signoff run --release` has not been run on either, since the trunk target
-is open. The routed ECO is a stage of the flow, so no separate ECO script or
-metal-change patch is kept.
+No release has been made since. Run 38's sign-off run gives `SIGNOFF
+PASS` on this commit's RTL. It ran on a build folder whose stages were built
+in separate steps (run 37 to the detailed route, then run 38's ECO), and
+not from an empty folder. `signoff run --release` has not been run, since
+the trunk target is open. The routed ECO is a stage of the flow, so no
+separate ECO script or metal-change patch is kept.
