@@ -229,10 +229,12 @@ module gse_idx_fetch (
     end
   end
 
-  // Write queue of one line for each macro
-  // A response for a macro whose queued line is still waiting forces that
-  // line into the macro in this cycle, ahead of a read, so the queue never
-  // overflows although responses have no backpressure.
+  // Write queue of three lines for each macro
+  // A read goes ahead of the queued lines unless the queue is full and a
+  // response for the macro arrives, which then forces the oldest line in.
+  // Responses have no backpressure and can reach one macro in consecutive
+  // cycles. Three lines let the first two reads of a restart pass such a
+  // burst, and the queue never overflows.
   wire [1:0]   ring_write;
   wire [1:0]   ring_read;
   wire [11:0]  ring_address;
@@ -277,10 +279,10 @@ module gse_idx_fetch (
     for (m = 0; m < 2; m = m + 1) begin : g_macro
       localparam [0:0] MACRO = m;
 
-      reg         hold_valid;
-      reg [5:0]   hold_row;
-      reg [255:0] hold_line;
-      reg         hold_failed;
+      reg  [2:0]   queue_valid;
+      reg  [17:0]  queue_row;
+      reg  [767:0] queue_line;
+      reg  [2:0]   queue_failed;
 
       wire [63:0] live_here;
 
@@ -291,30 +293,46 @@ module gse_idx_fetch (
       wire hold_load = (|live_here) & ~young_match;
       wire read_by_gather = ring_grant[0] & (read_macro[0] == MACRO);
 
-      assign ring_write[m] = hold_valid & (~read_wanted_q[m] | forced_q[m]);
+      assign ring_write[m] = queue_valid[0] & (~read_wanted_q[m] | (forced_q[m] & queue_valid[2]));
       assign ring_read[m] = read_by_gather | (ring_grant[1] & (read_macro[1] == MACRO));
-      assign ring_address[6*m +: 6] = ring_write[m] ? hold_row : read_address_q[6*m +: 6];
-      assign hold_data[256*m +: 256] = hold_line;
-      assign hold_address[6*m +: 6] = hold_row;
-      assign hold_error[m] = hold_failed;
+      assign ring_address[6*m +: 6] = ring_write[m] ? queue_row[5:0] : read_address_q[6*m +: 6];
+      assign hold_data[256*m +: 256] = queue_line[255:0];
+      assign hold_address[6*m +: 6] = queue_row[5:0];
+      assign hold_error[m] = queue_failed[0];
+
+      // Shift the queue on a write and load the first free entry
+      wire [2:0] shifted_valid = ring_write[m] ? {1'b0, queue_valid[2:1]} : queue_valid;
+      wire [2:0] load_entry = {3{hold_load}} & ~shifted_valid & {shifted_valid[1:0], 1'b1};
 
       always @(posedge clk) begin
         if (reset) begin
-          hold_valid <= 1'b0;
+          queue_valid <= 3'b000;
         end else begin
-          hold_valid <= hold_load | (hold_valid & ~ring_write[m]);
+          queue_valid <= shifted_valid | load_entry;
         end
       end
 
-      // The line is loaded through an enable, not a clock gate. A gate for
-      // these 263 flops stood at the root of their own subtree, about 220 ps
-      // ahead of the registers that compute its enable, and missed setup by
-      // 280 ps after the clock tree.
-      always @(posedge clk) begin
-        if (hold_load) begin
-          hold_row <= response_tag_q[6:1];
-          hold_line <= response_data_q;
-          hold_failed <= response_error_q;
+      // Load each entry through an enable, not a clock gate
+      // A gate for one line's 263 flops stood at the root of its own subtree,
+      // about 220 ps ahead of the registers that compute its enable, and
+      // missed setup by 280 ps after the clock tree.
+      wire [17:0]  row_behind = {6'd0, queue_row[17:6]};
+      wire [767:0] line_behind = {256'd0, queue_line[767:256]};
+      wire [2:0]   failed_behind = {1'b0, queue_failed[2:1]};
+
+      for (r = 0; r < 3; r = r + 1) begin : g_entry
+        wire from_behind = ring_write[m] & (r < 2);
+
+        always @(posedge clk) begin
+          if (load_entry[r]) begin
+            queue_row[6*r +: 6] <= response_tag_q[6:1];
+            queue_line[256*r +: 256] <= response_data_q;
+            queue_failed[r] <= response_error_q;
+          end else if (from_behind) begin
+            queue_row[6*r +: 6] <= row_behind[6*r +: 6];
+            queue_line[256*r +: 256] <= line_behind[256*r +: 256];
+            queue_failed[r] <= failed_behind[r];
+          end
         end
       end
     end
