@@ -42,13 +42,14 @@ set region_limit 0.60
 
 # Regions for the free-area check, a partition of the core in fractions of its width and height, with the units that
 # the data flow puts in each. The contexts go east beside the packer, because neither the strip under the index ring nor
-# the centre has room for them at the first synthesis's size. The south centre reaches west to the end of the write-lane
-# pins, which take the western quarter of the south edge, because the tracker and index logic outgrow a third of it.
+# the centre has room for them at the first synthesis's size. The south centre reaches west over the eastern part of the
+# write-lane pins, which take the western quarter of the south edge, because the tracker and index logic outgrow a third
+# of it, including the index fetch's three-line write queues (1,118 um2).
 set regions {
   west_north    {0.00 0.50 0.30 1.00} {u_cmd}
-  west_south    {0.00 0.00 0.24 0.50} {u_unpacker}
+  west_south    {0.00 0.00 0.18 0.50} {u_unpacker}
   centre_north  {0.30 0.50 0.72 1.00} {u_iter}
-  centre_south  {0.24 0.00 0.72 0.50} {u_idx_fetch u_idx_addr u_tracker}
+  centre_south  {0.18 0.00 0.72 0.50} {u_idx_fetch u_idx_addr u_tracker}
   east          {0.72 0.00 1.00 1.00} {u_ctx u_packer u_xfifo u_egress}
 }
 
