@@ -469,7 +469,7 @@ The two 64x256 index buffers form one ring of 128 rows of 32 bytes, even rows
 in one macro and odd rows in the other. A row is freed as soon as its offsets
 are read, and its next line is requested at once. At full rate each macro is
 read every other cycle, and responses are written in the cycles between
-through a short write queue.
+through a write queue of three lines for each macro.
 
 Each row belongs to one direction and to the context that the direction
 serves. Only the context that each direction is serving is fetched. When the
@@ -626,16 +626,21 @@ parity of its macro, and is not chosen among the free rows. It can therefore
 wait for a line that either direction requested before the change, so every
 bound below uses R = 2L + 12. At L = 120, R is 252 core cycles.
 
-R holds only while each macro receives a response at most every other cycle,
-because a response for a macro forces the line queued for that macro into it
-ahead of a read. In the joined ring a restart's lines alternate between the
-macros, so a host that answers in request order keeps to this. In the split
-ring a direction requests its lines back to back whenever the other direction
-requests none, they return to its one macro in consecutive cycles, and its
-first read waits for the last of them, up to 63 cycles beyond R. A host that
-returns one macro's lines together has the same effect in the joined ring.
-In a simulation at L = 60 a scatter restart in the split ring took 123 cycles
-to its first read grant, 52 cycles beyond its L + 11.
+**Write queue.** Responses have no backpressure, and a direction that
+requests its lines back to back can get them back on one macro in
+consecutive cycles. That happens in the split ring whenever the other
+direction requests no lines, and in the joined ring when the host returns
+one macro's lines together. Each macro therefore has a queue of three lines
+in front of it. A read goes ahead of the queued lines unless the queue is
+full and a response for that macro arrives in the same cycle, which then
+forces the oldest line into the macro. Nothing reads a macro for the
+restarting direction between the change and the arrival of its first line,
+so the queue holds at most one line when that line arrives and writes it in
+the next cycle. The first read leaves the queue at most two lines deep, and
+the second read of a group that starts inside a line finds room for a third.
+Both reads therefore keep to R in whatever order and at whatever spacing
+the responses come. Later reads can wait for the end of such a burst, up to
+63 cycles, and no bound rests on them.
 
 The bounds need four index credits, for the first two lines of each
 direction. Every line discarded at a change returns its credit within L of

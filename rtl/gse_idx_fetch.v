@@ -301,14 +301,18 @@ module gse_idx_fetch (
       assign hold_error[m] = queue_failed[0];
 
       // Shift the queue on a write and load the first free entry
+      // Every response for the macro is copied into the free entry, and the
+      // late row check only sets its valid bit, which keeps the 64-row
+      // lookup off the enables of the line registers.
       wire [2:0] shifted_valid = ring_write[m] ? {1'b0, queue_valid[2:1]} : queue_valid;
-      wire [2:0] load_entry = {3{hold_load}} & ~shifted_valid & {shifted_valid[1:0], 1'b1};
+      wire [2:0] free_entry = ~shifted_valid & {shifted_valid[1:0], 1'b1};
+      wire [2:0] load_entry = {3{forced_q[m]}} & free_entry;
 
       always @(posedge clk) begin
         if (reset) begin
           queue_valid <= 3'b000;
         end else begin
-          queue_valid <= shifted_valid | load_entry;
+          queue_valid <= shifted_valid | ({3{hold_load}} & free_entry);
         end
       end
 
