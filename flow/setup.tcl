@@ -44,7 +44,7 @@ set region_limit 0.60
 # the data flow puts in each. The contexts go east beside the packer, because neither the strip under the index ring nor
 # the centre has room for them at the first synthesis's size. The south centre reaches west over the eastern part of the
 # write-lane pins, which take the western quarter of the south edge, because the tracker and index logic outgrow a third
-# of it, including the index fetch's three-line write queues (1,118 um2).
+# of it, with the index fetch's write queues of three lines a macro (1,031 um2).
 set regions {
   west_north    {0.00 0.50 0.30 1.00} {u_cmd}
   west_south    {0.00 0.00 0.18 0.50} {u_unpacker}
