@@ -494,3 +494,153 @@
     sb.idx_limit = 0;
     sb.check_memory("split from a core reset");
   endtask
+
+  // Wait for the core edge that follows a rising edge of port_clk most closely. The gather's response to
+  // egr_ready depends on the phase of port_clk, so each round starts from the same phase wherever it falls in
+  // the run.
+  task automatic align_port_phase();
+    real phase;
+    real step;
+    step = (core_period_ns > port_period_ns) ? core_period_ns - port_period_ns : port_period_ns - core_period_ns;
+    for (int k = 0; k < 64; k++) begin
+      @(posedge core_clk);
+      phase = $realtime - last_port_edge + (port_clk ? 0.0 : port_half_ns);
+      if (phase < step)
+        return;
+    end
+  endtask
+
+  // An indexed gather held back by egress keeps the ring split while scatter A streams. One packet of
+  // scatter B then changes the scatter's context in the split ring, and the restart's lines return to the
+  // scatter's one macro back to back. Every scatter packet is held to 6L + 56.
+  task automatic split_restart_round(int trip, int lead, int offer, int rise, output int late);
+    Desc w;
+    Desc g;
+    Desc a;
+    Desc b;
+    IngBeat w_beats[$];
+    IngBeat a_beats[$];
+    IngBeat b_beats[$];
+    PacketRecord r;
+    string what;
+    longint start;
+    longint t;
+    late = -1;
+    what = $sformatf("split restart at L %0d, %0d lead lines, B offered from T + %0d, egr_ready %s", trip, lead,
+                     offer, (rise < 0) ? "low until A ends" : $sformatf("up %0d cycles after B's first beat", rise));
+
+    // Start each round from reset, with the scatter's ring pointer moved on by a lead-in scatter of its own
+    power_up(40 * core_period_ns);
+    sb.idx_lat_min = trip - 1;
+    sb.idx_lat_max = trip - 1;
+    if (lead > 0) begin
+      w = sb.ring_indexed(1'b1, 3, 4 * lead);
+      sb.scatter_held(w, 64, w_beats);
+      sb.release_packets(w_beats, lead, 0);
+      drain($sformatf("%s, lead-in", what), 20000);
+    end
+    core_wait(2100);
+    align_port_phase();
+    sb.ring_restart();
+    sb.egr_ready_force = 0;
+
+    // Gather that fills its 128 groups and stops
+    g = sb.ring_indexed(1'b0, 0, 3000);
+    sb.submit_gather(g);
+    start = sb.core_cycle;
+    while (sb.core_cycle < start + 600)
+      @(posedge core_clk);
+
+    // Scatters A and B, with A's packets offered one after another
+    a = sb.ring_indexed(1'b1, 2, 6000);
+    b = sb.ring_indexed(1'b1, 1, 2000);
+    b.bound_name = "split_restart_bound";
+    b.bound_wrong = trip;
+    sb.scatter_held(a, 16, a_beats);
+    sb.scatter_held(b, 64, b_beats);
+    sb.release_packets(a_beats, 1, 0);
+    start = sb.core_cycle;
+    while (a.packets_in == 0) begin
+      @(posedge core_clk);
+      if (sb.ing_q.size() == 0)
+        sb.release_packets(a_beats, 1, 0);
+      if (sb.core_cycle - start > 4000) begin
+        sb.fail($sformatf("%s: scatter A never started", what));
+        return;
+      end
+    end
+    t = a.packets[0].accept_cycle;
+    while (sb.core_cycle < t + offer) begin
+      if (sb.ing_q.size() == 0)
+        sb.release_packets(a_beats, 1, 0);
+      @(posedge core_clk);
+    end
+
+    // One packet of B behind the A packet on ingress, then A again
+    sb.release_packets(b_beats, 1, 0);
+    while (a_beats.size() > 0) begin
+      @(posedge core_clk);
+      if (sb.ing_q.size() == 0)
+        sb.release_packets(a_beats, 1, 0);
+      if (rise >= 0 && b.packets_in > 0 && sb.egr_ready_force == 0)
+        if (sb.core_cycle >= b.packets[0].accept_cycle + rise)
+          sb.egr_ready_force = 1;
+    end
+    wait_completed(a, what, 20000);
+
+    // Rest of B with egress running
+    sb.egr_ready_force = 1;
+    sb.release_packets(b_beats, b_beats.size(), 0);
+    drain(what, 60000);
+
+    // B's packet against its bound
+    r = b.packets[0];
+    sb.note_check();
+    if (r.bound < 0) begin
+      sb.fail($sformatf("%s: B's packet was not held to its start bound", what));
+    end else begin
+      late = int'(r.first_write_cycle - r.anchor_cycle);
+      $display("BENCH progress: %s: T %0d, B accepted at %0d, anchor %0d, first write at %0d, %0d cycles, bound %0d",
+               what, t, r.accept_cycle, r.anchor_cycle, r.first_write_cycle, late, r.bound);
+    end
+  endtask
+
+  // B's offer is swept over T + 894 to T + 946. The scatter's join comes about T + 1,030, and egr_ready
+  // rising about 93 cycles after B's first beat splits the ring again just after it, so that B's packet meets
+  // three restarts, the first in the split ring.
+  task automatic test_scatter_split_restart();
+    int trips[3] = '{10, 11, 12};
+    int offers[4] = '{894, 914, 934, 946};
+    int rises[2] = '{-1, 93};
+    int worst;
+    int checked;
+    int late;
+    rate_host(20, 64);
+    sb.idx_cap = 128;
+
+    // Give the rounds their own cycles beyond the run's watchdog
+    sb.watchdog_cycles = sb.core_cycle + 600000;
+    sb.ring_bounds = 1'b1;
+    foreach (trips[k]) begin
+      worst = 0;
+      checked = 0;
+      foreach (offers[i])
+        foreach (rises[j]) begin
+          split_restart_round(trips[k], 0, offers[i], rises[j], late);
+          worst = (late > worst) ? late : worst;
+          checked += sb.packets_checked;
+        end
+
+      // Repeat T + 934 after a lead-in of 18 lines, which changes the rows that B's restarts start from
+      for (int rise = 92; rise <= 94; rise++) begin
+        split_restart_round(trips[k], 18, 934, rise, late);
+        worst = (late > worst) ? late : worst;
+        checked += sb.packets_checked;
+      end
+      $display("BENCH progress: split restart at L %0d: B's packet started at most %0d cycles after its anchor, bound %0d, %0d scatter packets held to the bound",
+               trips[k], worst, 6 * trips[k] + 56, checked);
+    end
+    sb.ring_bounds = 1'b0;
+    sb.egr_ready_force = -1;
+    sb.check_memory("scatter split restart");
+  endtask

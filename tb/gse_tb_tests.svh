@@ -1988,6 +1988,8 @@
         test_scatter_short();
         next_case("scatter_context_changes");
         test_scatter_context_changes();
+        next_case("scatter_split_restart");
+        test_scatter_split_restart();
       end
       "commands": test_commands();
       "concurrency": test_concurrency();
@@ -2015,6 +2017,7 @@
       "scatter_early_drop": test_scatter_early_drop();
       "scatter_short": test_scatter_short();
       "scatter_context_changes": test_scatter_context_changes();
+      "scatter_split_restart": test_scatter_split_restart();
       "egress_core_reset": test_egress_core_reset();
       "fence_beside_scatter": test_fence_beside_scatter();
 
