@@ -123,34 +123,63 @@ proc slew_miss_nets {} {
   return [dict values $nets]
 }
 
-# Raise the driver of each net to the first size of its kind and threshold voltage with at least twice its drive
+# Raise the driver of each net to the first size of its kind and threshold voltage with at least twice its drive, or
+# else to the largest size above it. Run 39 left 13 nets over the target whose drivers were registers (SDFHx1) and
+# gates of one size, which buffers and inverters alone could not raise. A data net whose driver has no larger size
+# gets a buffer beside the driver for all its loads, so that the driver sees a short net.
 proc upsize_slew_drivers {nets} {
   set ladders {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}}
   set resized 0
+  set buffered 0
   foreach net $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     set name [[$inst getMaster] getName]
     set larger ""
-    if {[regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $name -> kind drive - flavour]} {
-      foreach size [dict get $ladders $kind] {
-        set master [[ord::get_db] findMaster "${kind}x${size}_ASAP7_75t_$flavour"]
-        if {$master ne "NULL" && [string trimright $size f] >= 2 * $drive} {
+    set flavour SL
+    if {[regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $name -> kind drive - flavour]} {
+      set sizes [expr {[dict exists $ladders $kind] ? [dict get $ladders $kind] : {2 3 4 5 6 8 10 12 16 24}}]
+      set above ""
+      foreach size $sizes {
+        set candidate "${kind}x${size}_ASAP7_75t_$flavour"
+        set master [[ord::get_db] findMaster $candidate]
+        if {$master eq "NULL" || [string trimright $size f] <= $drive} continue
+        set unusable 0
+        foreach pattern $::dont_use {
+          if {[string match $pattern $candidate]} { set unusable 1 }
+        }
+        if {$unusable} continue
+        set above $master
+        if {[string trimright $size f] >= 2 * $drive} {
           set larger $master
           break
         }
       }
+      if {$larger eq ""} { set larger $above }
     }
-    if {$larger eq ""} {
-      note "slew: no larger driver for $name on [$net getName]; the miss stays"
+    if {$larger ne ""} {
+      $inst swapMaster $larger
+      note "slew: [$inst getName] on [$net getName], $name to [$larger getName]"
+      incr resized
       continue
     }
-    $inst swapMaster $larger
-    note "slew: [$inst getName] on [$net getName], $name to [$larger getName]"
-    incr resized
+    if {[$net getSigType] eq "CLOCK"} {
+      note "slew: no larger driver for $name on clock net [$net getName]; the miss stays"
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    if {![llength $loads]} continue
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$flavour -net [$net getName] -load_pins $loads \
+      -location [list [um $x] [um $y]] -buffer_name eco_slew_$buffered -net_name eco_slew_${buffered}_net
+    note "slew: [$net getName] ($name) buffered for its [llength $loads] loads"
+    incr buffered
   }
-  return $resized
+  return [expr {$resized + $buffered}]
 }
 
 # Hold misses that no data-path cell can take: the capture register's leaf buffer goes to SLVT, which clocks its
