@@ -614,9 +614,10 @@ the last column says so.
 Surviving mutants
 -----------------
 
-``signoff run --only mutants`` on the RTL of 1e6d1bc, and again on the
-repaired RTL of 91bac64 with the bench of 62fab1e, leaves the same four
-mutants alive (27 of 30 caught, 19 of 20 in control logic). They stay listed here as weaknesses of
+``signoff run --only mutants`` on the RTL of 1e6d1bc, on the repaired RTL
+of 91bac64 with the bench of 62fab1e, and on the RTL and bench of c7d91bf
+leaves the same four mutants alive (27 of 30 caught, 19 of 20 in control
+logic). They stay listed here as weaknesses of
 the bench, not as proofs.
 
 The gather's want count with bit 1 stuck at 1 (``gse_idx_fetch.v``,

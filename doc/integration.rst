@@ -9,10 +9,15 @@ for the chip's aging and thermal monitor. The behaviour at the ports is
 specified on the *Interface* page, and the floorplan and budgets behind it
 are on the *Plan* page.
 
-The views are built from the routed database of run 38 (RTL 0769d0c, flow
-546bda6), which passes the sign-off command (``SIGNOFF PASS``). The block
-misses its clock trunk target and is therefore not signed off as a whole.
-The items still open are listed in *Open items* at the end of this page.
+The views are written by ``make views`` from the routed database. The last
+layout to pass the sign-off command (``SIGNOFF PASS``) is run 38 (RTL
+0769d0c, flow 546bda6), and the figures on this page are its own unless
+they say otherwise. The RTL of this commit adds the index ring's write queue
+of three lines a macro. Its layout, run 40, misses the data slew limit on 14
+pins and has not been through the sign-off command, so no views of it are
+handed off yet. The block also misses its clock trunk target and is
+therefore not signed off as a whole. The items still open are listed in
+*Open items* at the end of this page.
 
 Outline
 -------
@@ -297,7 +302,9 @@ Open items
 Run 38 (RTL 0769d0c, flow 546bda6) passes the sign-off command: its run
 gave ``SIGNOFF PASS`` with 28 checks passing and six not applicable
 (``runs/signoff_run38.txt``). The project's own checks and reports pass on
-it but for the trunk share.
+it but for the trunk share. The RTL of this commit (the index ring's write
+queue, commit 9aae381) passes the sign-off command's function groups. Its
+layout, run 40, is recorded in ``runs/routing.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +312,12 @@ it but for the trunk share.
    * - Item
      - State
    * - Every check of the sign-off command
-     - Run 38: pass (``SIGNOFF PASS``).
+     - Run 38: pass (``SIGNOFF PASS``). Not run on run 40.
+   * - Layout of the RTL of this commit
+     - Open: run 40's routed ECO left 14 pins over the 100 ps data slew
+       limit on its extraction, up to 116.2 ps, at register outputs in
+       front of the inverters that it sized up (``runs/routing.rst``,
+       *Run 40*).
    * - Slack
      - Run 38: setup and hold met in every mode and corner on the
        extraction (setup +3.5 ps at SS ``func``, hold +2.7 ps at FF
@@ -323,14 +335,6 @@ it but for the trunk share.
        trunk guide to M6 and M7 before the detailed route. The rest is the
        climb from each tree buffer's pin to the trunk, about 0.5 um of M2
        to M5 wire a pin (``runs/routing.rst``, *Run 25*).
-   * - Scatter packet start after restarts in the split ring
-     - Open, found by reading the RTL and not shown by a test: a restart
-       in the split ring can read its first row up to 63 cycles after its
-       bound R, when its lines return to its one macro in consecutive
-       cycles (*Plan*, *Index ring*). The scatter packet start of 6L + 56
-       and the fenced gather's 6L + 104 on the *Interface* page can then
-       be exceeded. Allow for a longer first write after a context change
-       in the split ring until this is repaired.
    * - Hold margin for flat timing at the top
      - Run 38 holds +2.7 ps at FF in ``func`` and +2.2 ps in ``shift``, and
        +7.6 ps in ``func_bol`` and ``shift_bol``, on its extraction, with

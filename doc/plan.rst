@@ -707,15 +707,16 @@ element write therefore leaves by cycle kR + k + 13 after k restarts, which is
 packet of a new context alone took 83 cycles, exactly L + 23 from the count
 above, and 84 when its first group needed two lines.
 
-These totals assume that every restart keeps to R. The 2L + 32 of the
-interface specification is met with 6 cycles to spare in the joined ring that
-such a packet gets, for a host that answers in request order. A restart in the
-split ring can wait up to 63 cycles beyond R (see *Restart*), and two of the
-three restarts above are in the split ring, so the worst case is 6L + 178,
-which exceeds the interface specification's 6L + 56. In the same simulation
-a packet of a new scatter context in the split ring, while the gather
-requested no lines, took 135 cycles, 52 of them spent waiting behind its own
-line writes.
+Every restart keeps to R in the split and in the joined ring, whatever the
+order of the responses (see *Write queue*), so the interface
+specification's 2L + 32 is met with 6 cycles to spare and its 6L + 56 with
+4. The testbench case ``scatter_split_restart`` holds an indexed gather back
+by egress so that the ring stays split, and offers a packet of a new scatter
+context whose 64 lines return to the scatter's macro back to back, at L = 10,
+11 and 12 with 128 index credits. In ``make bench-16`` its first write
+leaves at most 25, 26 and 27 cycles after the later of its first beat and
+the previous packet's last write, against 116, 122 and 128. A joined ring
+whose host returns one macro's lines together has no directed test.
 
 Without an indexed gather a packet waits for one restart: its
 context restart, the join for it, or both in the split ring that neither
@@ -1041,8 +1042,9 @@ freeze at commit 84b5c76, at eight contexts, gave a die of 306.72 x 154.44 um
 (47,370 um2). From this freeze on, an RTL change needs a reason from a
 report, a review or a failing test, and the outline stays as it is.
 ``flow/setup.tcl`` holds the die at 298.08 x 150.12 um. The repairs made
-since then (commit 0769d0c) synthesize to 134,876 cells with 18,485 um2 of
-standard cells, which start at 55.2% utilization of the same core.
+since then, with the index ring's three-line write queue (commit 9aae381),
+synthesize to 139,239 cells with 19,190 um2 of standard cells, which start
+at 56.8% utilization of the same core.
 
 Macros stand along the north edge, which has few pins, and at the east edge:
 

@@ -93,3 +93,7 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 37,RTL 0769d0c (14 threads),detailed route: 8 iterations to 0 violations (28.5 GB); on the extraction,3.5,24.9,0.0,4.1,,0,22888.4,185138,44,routing.rst
 37,RTL 0769d0c (flow 28e8e4d; 14 threads),routed ECO: 3 cells to RVT for hold; 26 slew drivers to SLVT; 2 slew drivers and 3 clock drivers sized up; 10 nets routed again to 0 violations (34.5 GB); on the extraction after it: sign-off electrical fails on 2 pins at 101.8 and 101.4 ps,3.5,19.8,0.0,2.6,,0,22740,185138,30,routing.rst
 38,RTL 0769d0c (flow 546bda6; run 37's route; 14 threads),routed ECO to 95 ps of data slew: 3 cells to RVT for hold; 73 slew drivers to SLVT; 6 slew drivers and 3 clock drivers sized up; 18 nets routed again to 0 violations (35.2 GB); on the extraction after it; whole sign-off run: SIGNOFF PASS (28 checks pass; six N/A),3.5,19.8,0.0,2.7,,0,,185138,25,routing.rst
+39,RTL 9aae381 (8 threads),global route,0.1,14.8,0.0,3.6,0,,23782.4,191797,43,routing.rst
+39,RTL 9aae381 (14 threads),detailed route: 6 iterations to 0 violations (29.3 GB); on the extraction,1.1,18.1,0.0,-1.0,,0,23782.4,191797,51,routing.rst
+39,RTL 9aae381 (flow 9aae381; 14 threads),routed ECO: buffers and inverters sized up for slew; 14 nets left over the target (36.8 GB); GDS and checks stopped,,,,,,0,23782.4,191797,47,routing.rst
+40,RTL 9aae381 (flow 6213938; run 39's route; 14 threads),routed ECO sizing up any driver kind: 27 drivers sized up; 1 net buffered; 1 clock net split (35.9 GB); on the extraction after it: 14 data pins over 100 ps (up to 116.2 ps); 2 clock pins over 60 ps,0.8,18.9,0.0,-4.9,,0,23783.8,191799,51,routing.rst

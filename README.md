@@ -19,34 +19,38 @@ The RTL of this commit is the one frozen at 1e6d1bc with the repairs of
 eight faults found at the ports (completion counts, early and short ingress
 packets, the write fence, egress after a core reset, short gather packets,
 offset arrays that start inside a line, and the cycles lost at each change
-of context) and of the index window for offset arrays that start on a line,
-at commit 0769d0c. The testbench holds a test of each, and the sign-off
-bench judges the rates of several contexts in turn. On this RTL `make
-bench-16` passes its 12 runs at 16 and at 4 contexts, and `make
-bench-wrong` sees each of its checks fail on a wrong expectation. The
-gather context-turn cases across 4 GiB boundaries fail, with a wrong read
-address, when any one of the three bypasses of the cursor's high half is
-switched off in a copy of the RTL.
+of context), of the index window for offset arrays that start on a line
+(commit 0769d0c), and of the index ring's write queue (commit 9aae381). The
+queue holds three offset lines for each index buffer macro, and a read goes
+ahead of it, so that a restart keeps to its bound when its offset lines
+return to one macro back to back. The testbench holds a test of each, and
+the sign-off bench judges the rates of several contexts in turn. On this
+RTL `make bench-16` passes its 12 runs, `make bench-wrong` sees each of its
+checks fail on a wrong expectation, and the sign-off command's lock,
+design, bench, coverage and mutant groups pass (`runs/signoff_function_c7d91bf.txt`).
+The gather context-turn cases across 4 GiB boundaries fail, with a wrong
+read address, when any one of the three bypasses of the cursor's high half
+is switched off in a copy of the RTL.
 
-Run 38 lays this RTL out in the outline fixed at RTL freeze (298.08 x
-150.12 um), where its standard cells start at 55.2% utilization. It was
-built by the flow of commit 546bda6: the detailed route of run 37 and the
-routed ECO, which repairs data slew to 95 ps. The sign-off command gives
-`SIGNOFF PASS` on it, with 28 checks passing and the rest not
-applicable (`runs/signoff_run38.txt`, figures in `runs/signoff.csv`), four
-mutants surviving. On its extraction `make report-timing` reads setup
-+3.5 ps (SS `func`) and hold +2.7 ps (FF `func`), with nothing failing in
-any mode or corner. `make check-final`, `scan-sim` and `reset-sim` pass on
-it, `make views` writes every view and `make check-views` reads each back.
-`make check-clocks` passes all but the trunk share: 91.8% of the clock
-trunk wire is on M6 and M7, against at least 95%. The block is therefore
-**not signed off** as a whole.
+Run 40 lays this RTL out in the outline fixed at RTL freeze (298.08 x
+150.12 um), where its standard cells start at 56.8% utilization. It is the
+detailed route of run 39, built from an empty build folder by the flow of
+commit 9aae381, and the routed ECO of commit 6213938, which repairs data
+slew to 95 ps and sizes up any kind of driver.
 
-The flow of this commit differs from that of 546bda6 only in the header
-comment of `flow/eco.tcl`. The stage keys follow the content of their
-inputs, so `make` on run 38's build folder runs the routed ECO again. Run
-once more at 14 threads, it wrote the same database, DEF and netlist byte
-for byte, and the inputs of every later stage stayed the same.
+The ECO of run 40 did not converge (`runs/routing.rst`, *Run 40*). On its
+extraction `make report-timing` reads setup +0.8 ps (SS `func`) and hold
+-4.9 ps (FF `func`, two endpoints), a timing session with the 100 ps limit
+lists 14 data pins over it, up to 116.2 ps, and `make check-clocks` finds
+two clock pins at up to 91.0 ps and a core_clk skew of 80.8 ps. `make
+check-final`, `scan-sim` and `reset-sim` pass. The ECO sized up inverters
+whose register drivers then passed the limit, and raised a clock tree
+buffer. The figures below are therefore still those of run 38.
+
+The whole sign-off command has not yet run on this RTL or on run 40, so the
+block is **not signed off**. It also misses the clock trunk share (see
+*Open items*). Run 38, the layout of RTL 0769d0c, gave `SIGNOFF PASS` in
+the whole command (`runs/signoff_run38.txt`).
 
 ## Targets and measured results
 
@@ -98,8 +102,8 @@ predates the port fault repairs; its figures are in
 
 ## Open items
 
-**Clock trunk share.** 91.8% of run 38's clock trunk wire is on M6 and M7,
-against at least 95%. The tree stage (`flow/cts.tcl`) moves every register
+**Clock trunk share.** 91.8% of run 38's clock trunk wire is on M6 and M7
+(92.6% in run 40), against at least 95%. The tree stage (`flow/cts.tcl`) moves every register
 on a trunk net to a leaf net and keeps the trunk rule's double spacing on
 M6 and M7 only, and at the end of the global-route stage
 `flow/trunk_guides.tcl` raises every trunk net's remaining guides to M6 and
@@ -110,21 +114,17 @@ makes the step to the trunk's track on M3 to M5 (`runs/routing.rst`, *Run
 power straps (run 26) reached 93.2% and was left out, since its clock slew
 came within 1 ps of the limit on the estimate and its setup within 0.1 ps.
 
-**Scatter packet start after restarts in the split ring.** This weakness was
-found by reading the RTL and has not been shown by a test. The plan (*Index
-ring*, *Scatter packet start*) counts the first write of an indexed scatter
-packet at most 2L + 26 cycles after its first beat for one restart and 6L +
-52 for three, as long as each restart keeps to its bound R = 2L + 12. A
-response for a macro forces the line queued for that macro into it ahead of
-a read. In the split ring a direction that requests its lines back to back
-gets them back on its one macro in consecutive cycles, so its first read
-can wait up to 63 cycles beyond R. With two such restarts among three, the
-interface specification's 6L + 56 can be exceeded (by this count up to
-about 6L + 178), and the fenced gather's 6L + 104 and the windows that rest
-on R are weakened likewise. In a simulation at L = 60 a scatter restart in
-the split ring read its first row 52 cycles after L + 11, within R. The
-testbench's start-bound checks pass. A repair would let a waiting read go
-ahead of queued line writes or limit the burst to one macro.
+**Layout of this RTL.** Run 40 misses data slew, hold and clock slew (see
+*Status*). The routed ECO must size each driver with the net in front of it
+in view and leave clock nets to the tree's own repair, and the whole
+sign-off command must then run on the result. The layout, IR, macro and
+exception groups of the sign-off command have not run on this RTL, only
+its function groups.
+
+**Restart in a joined ring whose host returns one macro's lines
+together.** The plan (*Index ring*, *Write queue*) shows that such a
+restart keeps to its bound, as in the split ring, and no directed test
+offers that response order.
 
 **Hold margin for flat timing at the top level.** Run 38 holds +2.7 ps at
 FF in func and +2.2 ps in shift, and +7.6 ps in func_bol and shift_bol, on
