@@ -56,7 +56,9 @@ the whole command (`runs/signoff_run38.txt`).
 
 The figures are those of run 38 (RTL 0769d0c, flow 546bda6). Signoff means
 its sign-off run (`runs/signoff_run38.txt`), whose bench, coverage and
-mutant checks ran on this RTL. The other names in the last column are make
+mutant checks ran on RTL 0769d0c. On this commit's RTL the same groups give
+the same coverage and mutant figures and the same four throughput goals
+(`runs/signoff_function_c7d91bf.txt`). The other names in the last column are make
 targets on the routed block, with excerpts in `runs/`: `routed_timing.txt`,
 `routed_clocks.txt` and `routed_ir.txt`. Paths through the SRAM macros,
 power and IR drop rest on the fakeram views, which are a single typical
