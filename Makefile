@@ -34,7 +34,7 @@ SDC_FUNC := constraints/func.sdc
 # again in the next run although no input had changed
 .SECONDARY:
 
-.PHONY: ci-layout all libs synth floorplan pdn power-sources check-power-sources check-gds-cases global place ir cts grt congestion route gds views signoff ci-flow check-floorplan check-floorplan-cases early early-global function ci FORCE
+.PHONY: ci-layout check-router-memory check-router-memory-cases all libs synth floorplan pdn power-sources check-power-sources check-gds-cases global place ir cts grt congestion route gds views signoff ci-flow check-floorplan check-floorplan-cases early early-global function ci FORCE
 all: place
 
 # Rewrite a stage key only when the content of its inputs changes, so that dates alone rebuild nothing
@@ -163,7 +163,7 @@ $(BUILD)/route/access.odb: $(KEYS)/access.key
 
 # Detailed route and fill, alone on the machine. A route that stopped starts again from its newest saved iteration
 # when make route runs again; each attempt appends to route.log.
-$(KEYS)/route.key: flow/route.tcl $(CORNERS_TCL) $(SETUP) $(SDC_FUNC) $(BUILD)/route/access.odb FORCE
+$(KEYS)/route.key: flow/route.tcl flow/memory.tcl $(CORNERS_TCL) $(SETUP) $(SDC_FUNC) $(BUILD)/route/access.odb FORCE
 	$(update_key)
 $(BUILD)/route/routed.odb: private override THREADS = $(ROUTE_THREADS)
 $(BUILD)/route/routed.odb: $(KEYS)/route.key
@@ -183,7 +183,7 @@ $(KEYS)/eco.settings: FORCE
 	@mkdir -p $(KEYS)
 	@echo "ECO_SWAPS_ONLY=$(ECO_SWAPS_ONLY)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(KEYS)/eco.key: flow/eco.tcl flow/reroute.tcl flow/vt_swap.tcl $(CORNERS_TCL) $(SETUP) $(SDC_FUNC) $(BUILD)/route/routed.odb \
+$(KEYS)/eco.key: flow/eco.tcl flow/memory.tcl flow/reroute.tcl flow/vt_swap.tcl $(CORNERS_TCL) $(SETUP) $(SDC_FUNC) $(BUILD)/route/routed.odb \
   $(BUILD)/route/eco.spef $(KEYS)/eco.settings FORCE
 	$(update_key)
 # The ECO routes again only where it changed cells, and the router then takes as much memory as the route stage
@@ -273,8 +273,28 @@ signoff: views $(BUILD)/route/gse_congestion.png $(BUILD)/route/gse_routed.png
 ci:
 	$(MAKE) --no-print-directory -j4 --output-sync=line function bench-16 bench-wrong ci-layout
 
+# The detailed router's memory estimate against the peaks of the run records, and each bad input seen to fail for its
+# stated reason
+check-router-memory:
+	tclsh scripts/check_router_memory.tcl tests/cases/memory/router_peaks.csv
+check-router-memory-cases:
+	@mkdir -p $(BUILD); cases=0; failed=0; \
+	for case in tests/cases/memory/*.csv; do \
+	  text=$$(sed -n 's/^# expect: fail, //p' $$case); [ -n "$$text" ] || continue; cases=$$((cases + 1)); \
+	  if tclsh scripts/check_router_memory.tcl $$case > $(BUILD)/memory_case.log 2>&1; then \
+	    echo "case $$case: passed, expected to fail"; failed=$$((failed + 1)); \
+	  elif grep -qF "$$text" $(BUILD)/memory_case.log; then \
+	    echo "case $$case: fails as it must ($$text)"; \
+	  else \
+	    echo "case $$case: failed without its reason ($$text)"; cat $(BUILD)/memory_case.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$cases -gt 0 ] || { echo "check-router-memory-cases: no case"; exit 1; }; \
+	echo "check-router-memory-cases: $$cases cases, $$failed wrong"; test $$failed -eq 0
+
 # Layout part of CI: the flow through global placement and the checks on it
-ci-layout: ci-flow check-power-sources check-floorplan-cases check-gds-cases early-global
+ci-layout: ci-flow check-power-sources check-floorplan-cases check-gds-cases early-global check-router-memory \
+  check-router-memory-cases
 
 -include model/model.mk
 -include scripts/sim.mk

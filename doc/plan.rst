@@ -43,9 +43,10 @@ Levels, clocks and modes
 The engine is closed as one flat block, ``gse``, with one sign-off
 configuration (``signoff/gse.toml``) that includes the specification's limits
 in ``signoff/gse.limits.toml``. A single level avoids budget splits between
-partitions. At about 155,000 placed cells the detailed router needs about
-45 GB whatever its thread count (``runs/routing.rst``, *Detailed route: memory, violations and restart*), which
-the machine can give one route at a time.
+partitions. At 172,000 to 192,000 cells the detailed router peaked at 26 to
+29 GB, about 160 kB an instance, whatever its thread count
+(``runs/routing.rst``, *Detailed route: memory, violations and restart*, and
+the runs since run 25), which the machine can give one route at a time.
 
 .. list-table:: Clocks
    :header-rows: 1

@@ -19,6 +19,7 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 source [file join [file dirname [info script]] hold.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] memory.tcl]
 set out $build/route
 open_routed_stage $out/routed.odb
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -351,14 +352,15 @@ if {($slew_misses || [llength $clock_drivers] || $hold_changes || $setup_misses)
 } elseif {$slew_misses || [llength $clock_drivers] || $hold_changes || $setup_misses} {
   set rerouted 1
 
-  # Stop before routing where the router would not fit the memory free (about 45 GB for this block, as in the route
-  # stage), unless GSE_ROUTE_SWAP=1
-  set stream [open /proc/meminfo]
-  regexp -line {^MemAvailable:\s+(\d+)} [read $stream] -> free_kb
-  close $stream
-  if {$free_kb < 45 * 1048576 && !([info exists ::env(GSE_ROUTE_SWAP)] && $::env(GSE_ROUTE_SWAP))} {
-    utl::error FLW 10 [format "the ECO's route needs about 45 GB with %.1f GB free; free memory or set GSE_ROUTE_SWAP=1" \
-      [expr {$free_kb / 1048576.0}]]
+  # Stop before routing where the router would not fit the memory free, as in the route stage (flow/memory.tcl), unless
+  # GSE_ROUTE_SWAP=1
+  set instances [llength [[ord::get_db_block] getInsts]]
+  set free_gb [memory_available_gb]
+  note [format "router memory: %d instances, expected peak %.1f GB, %.1f GB free, %.1f GB held by this session" \
+    $instances [router_peak_gb $instances] $free_gb [session_resident_gb]]
+  if {![router_fits $instances $free_gb] && !([info exists ::env(GSE_ROUTE_SWAP)] && $::env(GSE_ROUTE_SWAP))} {
+    utl::error FLW 10 [format "the ECO's route would need about %.1f GB with %.1f GB free; free memory or set GSE_ROUTE_SWAP=1" \
+      [router_peak_gb $instances] $free_gb]
   }
 
   # Change cells with the fillers out and the global router's incremental mode open

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] memory.tcl]
 set out $build/route
 set iterations $out/iterations
 
@@ -19,22 +20,17 @@ open_routed_stage $start
 set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
 
-# Check memory before routing. The router keeps every finished tile of 7 x 7 global cells until the checkerboard pass
-# that holds it ends, about 55 MB a tile in this block at 14 threads (run 16) and 48 MB at 3 threads (a window of run
-# 17), so its peak follows the number of tiles in a pass and hardly the thread count. Its base is about 29 kB an
-# instance. A route that would not fit the memory now free stops here, since the first route of run 16 was killed by
-# the kernel after an hour; GSE_ROUTE_SWAP=1 lets it run into swap.
+# Check memory before routing (flow/memory.tcl)
 set grid [$block getGCellGrid]
 set columns [llength [$grid getGridX]]
 set rows [llength [$grid getGridY]]
 set tiles [expr {int(ceil(ceil($columns / 7.0) / 2) * ceil(ceil($rows / 7.0) / 2))}]
-set peak_gb [expr {[llength [$block getInsts]] * 29e-6 + $tiles * 0.055}]
-set stream [open /proc/meminfo]
-regexp -line {^MemAvailable:\s+(\d+)} [read $stream] -> free_kb
-close $stream
-set free_gb [expr {$free_kb / 1048576.0}]
-note [format "router memory: %d tiles a pass, expected peak %.1f GB, %.1f GB free" $tiles $peak_gb $free_gb]
-if {$peak_gb > $free_gb - 2.0 && !([info exists ::env(GSE_ROUTE_SWAP)] && $::env(GSE_ROUTE_SWAP))} {
+set instances [llength [$block getInsts]]
+set peak_gb [router_peak_gb $instances]
+set free_gb [memory_available_gb]
+note [format "router memory: %d instances, %d tiles a pass, expected peak %.1f GB, %.1f GB free" \
+  $instances $tiles $peak_gb $free_gb]
+if {![router_fits $instances $free_gb] && !([info exists ::env(GSE_ROUTE_SWAP)] && $::env(GSE_ROUTE_SWAP))} {
   utl::error FLW 7 [format "the detailed route would need about %.1f GB with %.1f GB free; free memory or set GSE_ROUTE_SWAP=1" \
     $peak_gb $free_gb]
 }

@@ -143,24 +143,22 @@ the final extraction (`make report-timing` does).
 
 ## Machine and run time
 
-The detailed route runs alone on the machine at 14 threads. It peaked at
-49.0 GB in 2 h 49 min in run 23 (about 7 GB of it in swap), and at 47.8 GB
-in a clean build of e53f606. Run 25's route, with the trunk changes above
-and about 8,800 more hold cells, peaked at 26.3 GB and converged in 35
-minutes after seven iterations, run 30's peaked at 26.4 GB in 55 minutes
-after six, and run 37's at 28.5 GB in 44 minutes after eight. The routed
-ECO routes its changed nets again and peaked at 33.0 GB in run 30 and 35.2
-GB in run 38. Which change made the difference to run 23 was not
-isolated, so the earlier peak is still possible. On a 48 GB machine you
-need a swap file of about 32 GB. The route and ECO stages stop before
-routing when the free memory is below their estimate (about 45 GB),
-unless `GSE_ROUTE_SWAP=1` is set. For example:
-
-    sudo fallocate -l 32G /swapfile
-    sudo chmod 600 /swapfile
-    sudo mkswap /swapfile
-    sudo swapon /swapfile
-    GSE_ROUTE_SWAP=1 make signoff
+The detailed route runs alone on the machine at 14 threads. Since run 25,
+which kept the clock trunks' double spacing to M6 and M7 and their guides
+on those layers, its peaks were 26.3 to 29.3 GB (runs 25, 30, 36, 37 and
+39), 155 to 159 kB an instance; runs 16 and 23 peaked at 47.8 and 49.0 GB.
+Which of run 25's changes cut the memory was not isolated.
+The routed ECO keeps its timing session while it routes its changed nets
+again, and peaked 6.0 to 7.5 GB above the route of the same block (33.0 to
+36.8 GB). The route and ECO stages estimate the router's peak at 170 kB an
+instance (`flow/memory.tcl`; 31.1 GB for run 39's 191,797 instances) and
+stop before routing where the estimate does not fit within 2 GB of the
+memory free, unless `GSE_ROUTE_SWAP=1` is set. A 48 GB machine with about
+45 GB free therefore routes without swap. `make check-router-memory`, part
+of CI, compares the estimate with the recorded peaks
+(`tests/cases/memory/router_peaks.csv`). A route whose router memory grew
+as in run 23 would pass the check and could be ended by the kernel; `make
+route` then starts again from the last iteration that the router saved.
 
 The stages of run 37 took about 2 h 25 min from the floorplan to the routed
 block with its ECO, and run 38's ECO 25 minutes. The sign-off run of run 38
