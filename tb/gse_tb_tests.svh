@@ -450,6 +450,44 @@
     sb.check_memory("gather_strided");
   endtask
 
+  // Strided counts with bit 15 set in each operand of the loader's two multiplies: count0 - 1 and count1 in the first
+  // (the row wrap and the row count), count1 - 1 and count2 in the second (the plane wrap and the element count). Each
+  // multiply takes sixteen steps, one a multiplier bit; every element's address and data are checked at the ports, and
+  // a count short by its top bit reads the wrong rows or planes, or the wrong number of elements.
+  task automatic test_gather_large_counts();
+    Desc d;
+    rate_host(20, 128);
+    power_up(40 * core_period_ns);
+    sb.cfg_write(REG_MAX_PAYLOAD, 64);
+    drain("MAX_PAYLOAD 64", 2000);
+
+    // count0 = 32,769 (count0 - 1 = 0x8000) in two rows
+    d = sb.make_desc(1'b0, 1'b0, 3, 0);
+    d.count0 = 32769;
+    d.count1 = 2;
+    d.stride0 = 8;
+    d.stride1 = 32769 * 8 + 64;
+    d.base = sb.alloc_region(2 * d.stride1);
+    sb.submit_gather(d);
+
+    // count1 = 32,769 (0x8001 in the row count, count1 - 1 = 0x8000) in two planes of one-element rows
+    d = sb.make_desc(1'b0, 1'b0, 3, 1 % sb.num_contexts);
+    d.count1 = 32769;
+    d.count2 = 2;
+    d.stride1 = 8;
+    d.stride2 = 32769 * 8 + 64;
+    d.base = sb.alloc_region(2 * d.stride2);
+    sb.submit_gather(d);
+
+    // count2 = 32,768 (0x8000 in the element count) planes of one element
+    d = sb.make_desc(1'b0, 1'b0, 3, 2 % sb.num_contexts);
+    d.count2 = 32768;
+    d.stride2 = -8;
+    d.base = sb.alloc_region(32768 * 8) + 32767 * 8;
+    sb.submit_gather(d);
+    drain("strided gathers with bit 15 of each count set", 400000);
+  endtask
+
   task automatic test_gather_indexed();
     Desc d;
     longint unsigned offsets[$];
@@ -1970,6 +2008,8 @@
         test_gather_context_changes();
         next_case("gather_turns_4g");
         test_gather_turns_4g();
+        next_case("gather_large_counts");
+        test_gather_large_counts();
       end
       "gather_indexed": begin
         test_gather_indexed();
@@ -2008,6 +2048,7 @@
       "random": test_random();
 
       // Each case alone
+      "gather_large_counts": test_gather_large_counts();
       "egress_short_packets": test_egress_short_packets();
       "gather_context_changes": test_gather_context_changes();
       "gather_turns_4g": test_gather_turns_4g();

@@ -30,7 +30,14 @@ checks fail on a wrong expectation, and the sign-off command's lock,
 design, bench, coverage and mutant groups pass (`runs/signoff_function_c7d91bf.txt`).
 The gather context-turn cases across 4 GiB boundaries fail, with a wrong
 read address, when any one of the three bypasses of the cursor's high half
-is switched off in a copy of the RTL.
+is switched off in a copy of the RTL. The gather case `gather_large_counts`, in the
+`gather_strided` run, reads three strided gathers whose counts set bit 15
+of each operand of the loader's two multiplies (count0 - 1 and count1, then
+count1 - 1 and count2). On a copy of the RTL whose loader starts the first
+multiply one step late (`rtl/gse_cmd.v`, the step that a strided descriptor
+takes on leaving the wait phase), that run fails in this case, with wrong
+read addresses and a gather that completes with none of its 65,536 reads,
+and the other eleven runs of `make bench-16` pass.
 
 Run 40 lays this RTL out in the outline fixed at RTL freeze (298.08 x
 150.12 um), where its standard cells start at 56.8% utilization. It is the
