@@ -352,8 +352,10 @@ if {($slew_misses || [llength $clock_drivers] || $hold_changes || $setup_misses)
 } elseif {$slew_misses || [llength $clock_drivers] || $hold_changes || $setup_misses} {
   set rerouted 1
 
+  # Change cells with the fillers out and the global router's incremental mode open
+  remove_fillers
   # Stop before routing where the router would not fit the memory free, as in the route stage (flow/memory.tcl), unless
-  # GSE_ROUTE_SWAP=1
+  # GSE_ROUTE_SWAP=1. The estimate counts the instances with the fillers out, as the route stage sees them.
   set instances [llength [[ord::get_db_block] getInsts]]
   set free_gb [memory_available_gb]
   note [format "router memory: %d instances, expected peak %.1f GB, %.1f GB free, %.1f GB held by this session" \
@@ -363,8 +365,6 @@ if {($slew_misses || [llength $clock_drivers] || $hold_changes || $setup_misses)
       [router_peak_gb $instances] $free_gb]
   }
 
-  # Change cells with the fillers out and the global router's incremental mode open
-  remove_fillers
   set snapshot [placement_snapshot]
   global_route -start_incremental
   # Slew misses left by the swaps: the driver of each net goes to twice its drive or more. The resizer's design repair
