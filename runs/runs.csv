@@ -97,3 +97,7 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 39,RTL 9aae381 (14 threads),detailed route: 6 iterations to 0 violations (29.3 GB); on the extraction,1.1,18.1,0.0,-1.0,,0,23782.4,191797,51,routing.rst
 39,RTL 9aae381 (flow 9aae381; 14 threads),routed ECO: buffers and inverters sized up for slew; 14 nets left over the target (36.8 GB); GDS and checks stopped,,,,,,0,23782.4,191797,47,routing.rst
 40,RTL 9aae381 (flow 6213938; run 39's route; 14 threads),routed ECO sizing up any driver kind: 27 drivers sized up; 1 net buffered; 1 clock net split (35.9 GB); on the extraction after it: 14 data pins over 100 ps (up to 116.2 ps); 2 clock pins over 60 ps,0.8,18.9,0.0,-4.9,,0,23783.8,191799,51,routing.rst
+41,RTL 9aae381 (commit 20e0bb4; 8 threads; empty build folder),global route (repeats run 39),0.1,14.8,0.0,3.6,0,,23782.4,191797,59,routing.rst
+41,RTL 9aae381 (commit 20e0bb4; 14 threads),detailed route without GSE_ROUTE_SWAP: memory check 31.1 GB expected with 44.6 GB free; 6 iterations to 0 violations (29.3 GB); on the extraction (repeats run 39),1.1,18.1,0.0,-1.0,,0,23782.4,191797,120,routing.rst
+41,RTL 9aae381 (commit 20e0bb4; 14 threads),routed ECO stopped by its memory check (FLW-0010: fillers counted; 108.2 GB expected),,,,,,,,,,routing.rst
+41,RTL 9aae381 (commit 4ff85b7; 14 threads),routed ECO: memory check passed (31.1 GB expected with 40.1 GB free); not ended after 132 minutes when the session stopped,,,,,,,,,,routing.rst

@@ -54,6 +54,19 @@ check-final`, `scan-sim` and `reset-sim` pass. The ECO sized up inverters
 whose register drivers then passed the limit, and raised a clock tree
 buffer. The figures below are therefore still those of run 38.
 
+`make signoff` from a clean checkout stopped at the detailed route's
+memory check (FLW-0007) on machines with 44.7 GB free, since the check
+expected 45.3 GB where the router peaks at about 29 GB. The route and ECO
+stages now expect 170 kB an instance (31.1 GB for this block), and `make
+check-router-memory` in CI holds that estimate to the recorded peaks. Run
+41 built this commit's RTL from an empty build folder without swap: the
+route stage's check passed with 44.6 GB free, and the route peaked at 29.3
+GB with run 39's figures. The ECO stage's check of commit 20e0bb4 counted
+the fillers and stopped (FLW-0010); with commit 4ff85b7 it passed, but that
+ECO run had not ended when the session stopped, so `make signoff` from a
+clean checkout has not been run to its end (`runs/routing.rst`, *Run 41*).
+Run 40 shows what its ECO is expected to give.
+
 The whole sign-off command has not yet run on this RTL or on run 40, so the
 block is **not signed off**. It also misses the clock trunk share (see
 *Open items*). Run 38, the layout of RTL 0769d0c, gave `SIGNOFF PASS` in
