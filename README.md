@@ -276,7 +276,7 @@ whole. Its `make signoff` ran with `ECO_SWAPS_ONLY=1`, which changed
 nothing because the swaps closed every miss.
 
 No release has been made since. Run 38's sign-off run gives `SIGNOFF
-PASS` on this commit's RTL. It ran on a build folder whose stages were built
+PASS` on RTL 0769d0c. It ran on a build folder whose stages were built
 in separate steps (run 37 to the detailed route, then run 38's ECO), and
 not from an empty folder. `signoff run --release` has not been run, since
 the trunk target is open. The routed ECO is a stage of the flow, so no
