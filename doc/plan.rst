@@ -381,10 +381,14 @@ its read grant, because the line reaches the window a cycle before the group
 that the flag allows. The offsets loop, from a take through the line that
 replaces the one it used to the next take, is then four cycles. Each
 direction of a split ring holds two or three lines in the window, by where its
-next group starts in its line, and the owner of a joined ring four (see
-*Indexed element path*). That keeps two elements a cycle for each direction of
-a split ring and four in the joined ring, wherever the offset array starts in
-a line. The grant crosses the die alone, and every test is formed with and
+next group starts in its line, and the owner of a joined ring up to six (see
+*Indexed element path*). In the cycle after a take, the flag for the next two
+groups counts the offsets of the group being read and of the three groups
+after it, up to sixteen. Sixteen 64-bit offsets that start inside a line
+span five lines, and the joined window holds six, so that the flag finds all
+five while the line after them is read. That keeps two elements a cycle for
+each direction of a split ring and four in the joined ring, wherever the
+offset array starts in a line. The grant crosses the die alone, and every test is formed with and
 without it, so that the grant only selects. No indexed group is taken in the
 two cycles after a gather change of context that restarts the index units
 (``gather_fetch``) or after an owner decision of the index fetch unit (see
@@ -451,7 +455,9 @@ mode nor the entry counters reach the window in the read cycle. A misaligned
 element keeps its place in the group and sends no read. The tracker returns
 its reserved credit and marks the lane done with zero data.
 
-A direction of a split ring holds up to three lines in the window while its
+The owner of a joined ring holds up to six lines in the window, line n of
+its restart in slot n mod 6, so each slot is loaded from one macro. A
+direction of a split ring holds up to three lines in the window while its
 next group starts inside a line, and up to two while it starts on one. A group
 of four 64-bit offsets that starts inside a line reads two lines, and the third
 is read from the macro while the group reads them. A group that starts on a
@@ -470,7 +476,7 @@ The two 64x256 index buffers form one ring of 128 rows of 32 bytes, even rows
 in one macro and odd rows in the other. A row is freed as soon as its offsets
 are read, and its next line is requested at once. At full rate each macro is
 read every other cycle, and responses are written in the cycles between
-through a write queue of three lines for each macro.
+through a write queue of six lines for each macro.
 
 Each row belongs to one direction and to the context that the direction
 serves. Only the context that each direction is serving is fetched. When the
@@ -631,7 +637,7 @@ bound below uses R = 2L + 12. At L = 120, R is 252 core cycles.
 requests its lines back to back can get them back on one macro in
 consecutive cycles. That happens in the split ring whenever the other
 direction requests no lines, and in the joined ring when the host returns
-one macro's lines together. Each macro therefore has a queue of three lines
+one macro's lines together. Each macro therefore has a queue of six lines
 in front of it. A read goes ahead of the queued lines unless the queue is
 full and a response for that macro arrives in the same cycle, which then
 forces the oldest line into the macro. Nothing reads a macro for the
@@ -640,8 +646,24 @@ so the queue holds at most one line when that line arrives and writes it in
 the next cycle. The first read leaves the queue at most two lines deep, and
 the second read of a group that starts inside a line finds room for a third.
 Both reads therefore keep to R in whatever order and at whatever spacing
-the responses come. Later reads can wait for the end of such a burst, up to
-63 cycles, and no bound rests on them.
+the responses come.
+
+The queue also sets the full rate with 64-bit offsets. At four elements a
+cycle each line is written once and read once, so the two macros are busy in
+every cycle, and a write forced ahead of a read costs a read that is never
+made up. While the reads alternate between the macros, a run of k responses
+to one macro has k/2 of them written in the cycles in which that macro is
+not read, and the other k/2 wait in its queue. They are written while the
+other macro's responses come, whose own queue then fills in the same way.
+Six lines therefore hold full rate for runs of up to twelve lines of one
+macro, such as blocks of 16 requests whose answers bring one macro's eight
+lines first. The host rules allow longer runs, up to about L/2 lines at
+L + 3 credits, and each line beyond twelve costs a read. Holding full rate
+for every order the rules allow would take about L/4 lines a macro, 30 at
+L = 120 (about 16,000 flops), which the floorplan does not hold. The
+indexed rates of the interface specification are therefore met only while
+the host returns at most twelve of one macro's lines in a row; the figures
+of longer runs are listed with the testbench results.
 
 The bounds need four index credits, for the first two lines of each
 direction. Every line discarded at a change returns its credit within L of

@@ -54,7 +54,7 @@ module gse_idx_addr (
   wire [2:0] group_count = {2'd0, ixg_lanes[0]} + {2'd0, ixg_lanes[1]} + {2'd0, ixg_lanes[2]} + {2'd0, ixg_lanes[3]};
 
   // Window of six lines, three for each direction while the ring is split
-  // A joined ring keeps line n in slot n mod 4. A split ring keeps line n of
+  // A joined ring keeps line n in slot n mod 6. A split ring keeps line n of
   // the gather in slot 0, 1 or 4 and line n of the scatter in slot 2, 3 or 5,
   // by n mod 3. A group of four offsets that starts inside a line reads two
   // lines, so the third line is loaded while the group reads.
@@ -68,10 +68,10 @@ module gse_idx_addr (
   wire [1:0]    half_bus;
 
   // Decode the slot of a direction's window line
-  function [5:0] slot_select(input direction, input split, input [1:0] index);
+  function [5:0] slot_select(input direction, input split, input [2:0] index);
     if (!split)
-      slot_select = {2'b00, 4'b0001 << index};
-    else if (index == 2'd2)
+      slot_select = 6'b000001 << index;
+    else if (index == 3'd2)
       slot_select = direction ? 6'b100000 : 6'b010000;
     else if (direction)
       slot_select = {2'b00, index[0], ~index[0], 2'b00};
@@ -86,8 +86,8 @@ module gse_idx_addr (
 
       reg [4:0] entry;
       reg [2:0] lines;
-      reg [1:0] next_line;
-      reg [1:0] line_index;
+      reg [2:0] next_line;
+      reg [2:0] line_index;
       reg       load_q;
       reg [2:0] load_slot_q;
 
@@ -103,23 +103,27 @@ module gse_idx_addr (
       // A split direction whose groups start on a line holds two lines. With
       // a third it would take a line every cycle while the other direction is
       // idle, faster than its 64 rows refill, and its lines would then return
-      // in bursts with gaps between them, one round trip apart.
+      // in bursts with gaps between them, one round trip apart. The owner of
+      // a joined ring holds six, because the unpacker admits a scatter group
+      // in the cycle after a take only once the offsets of that group and of
+      // the one before it are counted in, which is five lines for 64-bit
+      // offsets that start inside a line.
       wire inside_line = |line_offset;
       wire room_split = inside_line ? (lines_next < 3'd3) : (lines_next < 3'd2);
 
-      assign ring_room_next[d] = ring_split_next ? room_split : (lines_next < 3'd4);
+      assign ring_room_next[d] = ring_split_next ? room_split : (lines_next < 3'd6);
       assign load_pending[d] = load_q;
       assign load_slot[3*d +: 3] = load_slot_q;
 
       // Count window lines modulo the lines held
-      wire [1:0] index_last = ring_split ? 2'd2 : 2'd3;
-      wire [1:0] line_after = (line_index == index_last) ? 2'd0 : line_index + 2'd1;
-      wire [1:0] load_after = (next_line == index_last) ? 2'd0 : next_line + 2'd1;
+      wire [2:0] index_last = ring_split ? 3'd2 : 3'd5;
+      wire [2:0] line_after = (line_index == index_last) ? 3'd0 : line_index + 3'd1;
+      wire [2:0] load_after = (next_line == index_last) ? 3'd0 : next_line + 3'd1;
 
       // Work out the window selects of this direction's next group
       wire [4:0] entry_next = ring_running[d] ? entry + {2'd0, taken} : {2'd0, ring_start_entry[3*d +: 3]};
-      wire [1:0] index_next = ~ring_running[d] ? 2'd0 : (line_done ? line_after : line_index);
-      wire [1:0] index_second = (index_next == index_last) ? 2'd0 : index_next + 2'd1;
+      wire [2:0] index_next = ~ring_running[d] ? 3'd0 : (line_done ? line_after : line_index);
+      wire [2:0] index_second = (index_next == index_last) ? 3'd0 : index_next + 3'd1;
 
       assign first_bus[6*d +: 6] = slot_select(DIRECTION, ring_split, index_next);
       assign second_bus[6*d +: 6] = slot_select(DIRECTION, ring_split, index_second);
@@ -130,15 +134,15 @@ module gse_idx_addr (
         if (reset) begin
           entry <= 5'd0;
           lines <= 3'd0;
-          next_line <= 2'd0;
-          line_index <= 2'd0;
+          next_line <= 3'd0;
+          line_index <= 3'd0;
           load_q <= 1'b0;
         end else begin
           entry <= entry_next;
           lines <= lines_next;
           line_index <= index_next;
           if (~ring_running[d]) begin
-            next_line <= 2'd0;
+            next_line <= 3'd0;
           end else if (ring_grant[d]) begin
             next_line <= load_after;
           end
@@ -147,10 +151,10 @@ module gse_idx_addr (
       end
 
       // Place the granted line by the ring mode of its grant
-      wire [2:0] split_slot = (next_line == 2'd2) ? (DIRECTION ? 3'd5 : 3'd4) : {1'b0, DIRECTION, next_line[0]};
+      wire [2:0] split_slot = (next_line == 3'd2) ? (DIRECTION ? 3'd5 : 3'd4) : {1'b0, DIRECTION, next_line[0]};
 
       always @(posedge clk) begin
-        load_slot_q <= ring_split ? split_slot : {1'b0, next_line};
+        load_slot_q <= ring_split ? split_slot : next_line;
       end
 
       // Flag the gather's offsets for its next group
@@ -204,8 +208,7 @@ module gse_idx_addr (
 
   // Load granted lines into the window
   // Slots 0 and 4 always take the even macro, and slots 3 and 5 the odd one.
-  // Slots 1 and 2 swap macros between the joined and the split ring. Slots 4
-  // and 5 serve the split ring only.
+  // Slots 1 and 2 swap macros between the joined and the split ring.
   generate
     for (s = 0; s < 6; s = s + 1) begin : g_slot
       localparam [2:0] SLOT = s;

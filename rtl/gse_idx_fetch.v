@@ -229,12 +229,16 @@ module gse_idx_fetch (
     end
   end
 
-  // Write queue of three lines for each macro
+  // Write queue of QUEUE_LINES lines for each macro
   // A read goes ahead of the queued lines unless the queue is full and a
   // response for the macro arrives, which then forces the oldest line in.
   // Responses have no backpressure and can reach one macro in consecutive
-  // cycles. Three lines let the first two reads of a restart pass such a
-  // burst, and the queue never overflows.
+  // cycles. At four elements a cycle with 64-bit offsets the reads and writes
+  // of a line take every cycle of both macros, so a forced write costs a read
+  // that is never made up. A run of 2 x QUEUE_LINES responses to one macro,
+  // among reads that alternate between the macros, is absorbed without one,
+  // and the queue never overflows.
+  localparam QUEUE_LINES = 6;
   wire [1:0]   ring_write;
   wire [1:0]   ring_read;
   wire [11:0]  ring_address;
@@ -279,10 +283,10 @@ module gse_idx_fetch (
     for (m = 0; m < 2; m = m + 1) begin : g_macro
       localparam [0:0] MACRO = m;
 
-      reg  [2:0]   queue_valid;
-      reg  [17:0]  queue_row;
-      reg  [767:0] queue_line;
-      reg  [2:0]   queue_failed;
+      reg  [QUEUE_LINES-1:0]     queue_valid;
+      reg  [6*QUEUE_LINES-1:0]   queue_row;
+      reg  [256*QUEUE_LINES-1:0] queue_line;
+      reg  [QUEUE_LINES-1:0]     queue_failed;
 
       wire [63:0] live_here;
 
@@ -293,7 +297,7 @@ module gse_idx_fetch (
       wire hold_load = (|live_here) & ~young_match;
       wire read_by_gather = ring_grant[0] & (read_macro[0] == MACRO);
 
-      assign ring_write[m] = queue_valid[0] & (~read_wanted_q[m] | (forced_q[m] & queue_valid[2]));
+      assign ring_write[m] = queue_valid[0] & (~read_wanted_q[m] | (forced_q[m] & queue_valid[QUEUE_LINES-1]));
       assign ring_read[m] = read_by_gather | (ring_grant[1] & (read_macro[1] == MACRO));
       assign ring_address[6*m +: 6] = ring_write[m] ? queue_row[5:0] : read_address_q[6*m +: 6];
       assign hold_data[256*m +: 256] = queue_line[255:0];
@@ -304,15 +308,15 @@ module gse_idx_fetch (
       // Every response for the macro is copied into the free entry, and the
       // late row check only sets its valid bit, which keeps the 64-row
       // lookup off the enables of the line registers.
-      wire [2:0] shifted_valid = ring_write[m] ? {1'b0, queue_valid[2:1]} : queue_valid;
-      wire [2:0] free_entry = ~shifted_valid & {shifted_valid[1:0], 1'b1};
-      wire [2:0] load_entry = {3{forced_q[m]}} & free_entry;
+      wire [QUEUE_LINES-1:0] shifted_valid = ring_write[m] ? {1'b0, queue_valid[QUEUE_LINES-1:1]} : queue_valid;
+      wire [QUEUE_LINES-1:0] free_entry = ~shifted_valid & {shifted_valid[QUEUE_LINES-2:0], 1'b1};
+      wire [QUEUE_LINES-1:0] load_entry = {QUEUE_LINES{forced_q[m]}} & free_entry;
 
       always @(posedge clk) begin
         if (reset) begin
-          queue_valid <= 3'b000;
+          queue_valid <= {QUEUE_LINES{1'b0}};
         end else begin
-          queue_valid <= shifted_valid | ({3{hold_load}} & free_entry);
+          queue_valid <= shifted_valid | ({QUEUE_LINES{hold_load}} & free_entry);
         end
       end
 
@@ -320,12 +324,12 @@ module gse_idx_fetch (
       // A gate for one line's 263 flops stood at the root of its own subtree,
       // about 220 ps ahead of the registers that compute its enable, and
       // missed setup by 280 ps after the clock tree.
-      wire [17:0]  row_behind = {6'd0, queue_row[17:6]};
-      wire [767:0] line_behind = {256'd0, queue_line[767:256]};
-      wire [2:0]   failed_behind = {1'b0, queue_failed[2:1]};
+      wire [6*QUEUE_LINES-1:0]   row_behind = {6'd0, queue_row[6*QUEUE_LINES-1:6]};
+      wire [256*QUEUE_LINES-1:0] line_behind = {256'd0, queue_line[256*QUEUE_LINES-1:256]};
+      wire [QUEUE_LINES-1:0]     failed_behind = {1'b0, queue_failed[QUEUE_LINES-1:1]};
 
-      for (r = 0; r < 3; r = r + 1) begin : g_entry
-        wire from_behind = ring_write[m] & (r < 2);
+      for (r = 0; r < QUEUE_LINES; r = r + 1) begin : g_entry
+        wire from_behind = ring_write[m] & (r < QUEUE_LINES - 1);
 
         always @(posedge clk) begin
           if (load_entry[r]) begin
