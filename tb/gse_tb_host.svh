@@ -25,6 +25,23 @@
   bit settle_late = 1'b0;
   int late_settled = 0;
 
+  // Index answers in blocks of idx_block requests, in request order (0 for answers by latency), and each
+  // index credit held back to the cycle after its answer
+  int idx_block = 0;
+  int idx_block_delay = 0;
+  int idx_block_trip = 0;
+  bit idx_credit_lag = 1'b0;
+
+  // Open block of index requests, and the planned answers of closed blocks in the order they go out
+  int        block_tag[$];
+  longint    block_cycle[$];
+  int        block_evens = 0;
+  int        answer_tag[$];
+  longint    answer_due[$];
+  int        blocks_closed = 0;
+  int        blocks_consecutive = 0;
+  int        blocks_alternating = 0;
+
   // Read and index lanes, indexed by lane then tag
   int        rd_held[5];
   int        rd_owed[5];
@@ -90,6 +107,11 @@
       wr_held[l] = 0;
       wr_owed[l] = 0;
     end
+    block_tag.delete();
+    block_cycle.delete();
+    block_evens = 0;
+    answer_tag.delete();
+    answer_due.delete();
   endfunction
 
   // Apply one write to host memory
@@ -381,6 +403,12 @@
       for (int w = 0; w < 4; w++)
         pend_data[IDX_LANE][tag][64 * w +: 64] = host_word(line * 4 + w);
       pend_due[IDX_LANE][tag] = core_cycle + urange(idx_lat_min, idx_lat_max);
+      if (idx_block > 0) begin
+        block_tag.push_back(tag);
+        block_cycle.push_back(core_cycle);
+        if (block_tag.size() == idx_block)
+          block_close();
+      end
     end
 
     // Write lanes
@@ -471,9 +499,72 @@
     return -1;
   endfunction
 
+  // Answer the index lane in blocks of idx_block requests, taken in request order whatever their tags. A block's
+  // answers go out one a cycle from idx_block_delay cycles after its first request, first the requests at even
+  // places of the block and then those at odd places, so that while the engine alternates tag bit 0 one index
+  // buffer macro gets all its lines of the block before the other. An even place that has not been requested by
+  // its turn closes the block there, and the odd places follow. Timing the block from its first request keeps
+  // every answer within idx_block_delay + (idx_block + 1) / 2 - 1 cycles of its request whatever gaps the engine
+  // leaves.
+  function void block_close();
+    int n;
+    int evens;
+    int place;
+    bit alternating;
+    n = block_tag.size();
+    evens = (n + 1) / 2;
+    for (int rank = block_evens; rank < n; rank++) begin
+      place = (rank < evens) ? 2 * rank : 2 * (rank - evens) + 1;
+      answer_tag.push_back(block_tag[place]);
+      answer_due.push_back(block_cycle[0] + idx_block_delay + rank - 1);
+    end
+
+    // Note whether the block came in consecutive cycles with tag bit 0 alternating
+    alternating = 1'b1;
+    for (int k = 1; k < n; k++)
+      if (block_tag[k] % 2 == block_tag[k - 1] % 2)
+        alternating = 1'b0;
+    blocks_closed++;
+    if (block_cycle[n - 1] - block_cycle[0] == n - 1)
+      blocks_consecutive++;
+    if (alternating)
+      blocks_alternating++;
+    block_tag.delete();
+    block_cycle.delete();
+    block_evens = 0;
+  endfunction
+
+  // Next answer of the blocks, one a cycle. A closed block's answers all come before the open block's turns.
+  function int block_answer();
+    int t;
+    if (hold_responses)
+      return -1;
+
+    // Take an even place of the open block in its turn, or close the block
+    if (answer_tag.size() == 0 && block_tag.size() > 0)
+      if (core_cycle >= block_cycle[0] + idx_block_delay + block_evens - 1) begin
+        if (2 * block_evens < block_tag.size()) begin
+          t = block_tag[2 * block_evens];
+          block_evens++;
+          return t;
+        end
+        block_close();
+      end
+
+    // Closed blocks in plan order
+    if (answer_tag.size() == 0)
+      return -1;
+    if (answer_due[0] > core_cycle)
+      return -1;
+    t = answer_tag.pop_front();
+    void'(answer_due.pop_front());
+    return pend_valid[IDX_LANE][t] ? t : -1;
+  endfunction
+
   // Drive responses and credits for the next cycle, after the edge
   function void host_drive();
     int t;
+    int lagging;
     host_rd_rsp_valid = '0;
     host_rd_rsp_tag = '0;
     host_rd_rsp_data = '0;
@@ -485,6 +576,7 @@
     host_idx_rsp_tag = '0;
     host_idx_rsp_data = '0;
     host_idx_req_credit = 1'b0;
+    lagging = 0;
 
     if (host_active && host_was_active && need_grant && stale_writes() > 0) begin
       for (int l = 0; l < 4; l++) begin
@@ -554,7 +646,10 @@
           rd_owed[l]++;
         end
       end
-      t = (chance(rsp_pct) || idx_lat_min == idx_lat_max) ? pick_due(IDX_LANE) : -1;
+      if (idx_block > 0)
+        t = block_answer();
+      else
+        t = (chance(rsp_pct) || idx_lat_min == idx_lat_max) ? pick_due(IDX_LANE) : -1;
       if (t >= 0) begin
         longint unsigned line;
         line = pend_addr[IDX_LANE][t];
@@ -580,6 +675,7 @@
         pend_valid[IDX_LANE][t] = 1'b0;
         pend_count[IDX_LANE]--;
         rd_owed[IDX_LANE]++;
+        lagging = idx_credit_lag;
       end
       if (idx_backlog && !idx_due_waiting())
         idx_backlog = 1'b0;
@@ -631,8 +727,9 @@
             wr_held[l]++;
           end
         end
-        if (rd_owed[IDX_LANE] > 0 && chance(credit_pct) &&
-            (idx_limit == 0 || rd_held[IDX_LANE] + pend_count[IDX_LANE] < idx_limit)) begin
+        // Count a lagging answer as still in flight, so that its credit goes out in the next cycle
+        if (rd_owed[IDX_LANE] > lagging && chance(credit_pct) &&
+            (idx_limit == 0 || rd_held[IDX_LANE] + pend_count[IDX_LANE] + lagging < idx_limit)) begin
           host_idx_req_credit = 1'b1;
           rd_owed[IDX_LANE]--;
           rd_held[IDX_LANE]++;

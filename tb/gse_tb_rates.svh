@@ -495,6 +495,179 @@
     sb.check_memory("split from a core reset");
   endtask
 
+  // Count one indexed direction alone on its host lanes in whole windows of 1,000 cycles, from 1,024 + 2L + 20
+  // cycles after the later of the other direction's last indexed request or write and this direction's first.
+  // A window that the end of the descriptor falls in is left out, and the figure is the lowest window.
+  task automatic alone_windows(string figure, string check, Desc d);
+    longint open;
+    longint other_last;
+    longint count0;
+    longint cycle0;
+    longint rate;
+    longint lowest;
+    bit ended;
+    int windows;
+    int minimum;
+    int trip;
+    int dir;
+    dir = d.scatter;
+    wait_started(d, figure);
+    trip = sb.ring_round_trip();
+    open = later(sb.indexed_last[1 - dir], sb.indexed_first[dir]) + 1024 + 2 * trip + 20;
+    other_last = sb.indexed_last[1 - dir];
+    $display("BENCH progress: %s: first indexed %s at %0d, L %0d, windows open at %0d", figure,
+             sb.choose(dir, "write", "read"), sb.indexed_first[dir], trip, open);
+    while (sb.core_cycle < open)
+      @(posedge core_clk);
+
+    // Count whole windows until the descriptor ends
+    lowest = -1;
+    windows = 0;
+    ended = 1'b0;
+    while (!ended) begin
+      count0 = dir ? sb.count_wr_elements : sb.count_rd_elements;
+      cycle0 = sb.core_cycle;
+      core_wait(1000);
+      ended = (dir ? d.wr_left : d.rd_left) == 0;
+      if (!ended) begin
+        rate = ((dir ? sb.count_wr_elements : sb.count_rd_elements) - count0) * 1000 / (sb.core_cycle - cycle0);
+        windows++;
+        $display("BENCH progress: %s: window %0d from cycle %0d, %0d elements", figure, windows, cycle0, rate);
+        if (lowest < 0 || rate < lowest)
+          lowest = rate;
+      end
+    end
+
+    // Judge the lowest window
+    minimum = sb.expectation(check, 3960, 4001);
+    sb.note_check();
+    if (windows == 0) begin
+      sb.fail($sformatf("%s: descriptor id %0d ended before a whole window", figure, d.id));
+    end else begin
+      $display("FIGURE %s %0d", figure, lowest);
+      if (lowest < minimum)
+        sb.fail($sformatf("%s: below %0d, lowest of %0d windows %0d elements per kcycle", figure, minimum, windows,
+                          lowest));
+    end
+    if (sb.indexed_last[1 - dir] != other_last)
+      sb.fail($sformatf("%s: the other direction took an indexed group", figure));
+  endtask
+
+  // Start an indexed descriptor alone, a scatter with its 64-beat packets offered back to back
+  task automatic start_alone(Desc d);
+    IngBeat beats[$];
+    if (d.scatter) begin
+      sb.scatter_held(d, 256, beats);
+      sb.release_packets(beats, (d.count0 + 255) / 256, 0);
+    end else begin
+      sb.submit_gather(d);
+    end
+  endtask
+
+  // One direction alone from a core reset, its offset array starting skew bytes into a line. Each offset line
+  // is answered L - 1 cycles after its request, in order, and its credit comes in the cycle after the answer.
+  task automatic skewed_alone_row(bit scatter, int trip, bit wide, int skew);
+    Desc d;
+    string figure;
+    sb.idx_lat_min = trip - 2;
+    sb.idx_lat_max = trip - 2;
+    sb.idx_credit_lag = 1'b1;
+    sb.idx_limit = trip + 3;
+    power_up(40 * core_period_ns);
+    sb.ring_restart();
+    figure = $sformatf("alone_byte%0d_%s_L%0d_%0d_elements_per_kcycle", skew, sb.choose(scatter, "scatter", "gather"),
+                       trip, wide ? 64 : 32);
+    d = skewed_indexed(scatter, 1, 12000, wide, skew);
+    start_alone(d);
+    alone_windows(figure, "alone_skewed_rate", d);
+    drain(figure, 60000);
+  endtask
+
+  // An indexed scatter alone streams at 4 elements a cycle wherever its offset array starts in a line
+  task automatic test_indexed_scatter_skewed_alone();
+    int trips[3] = '{20, 60, 120};
+    rate_host(20, 128);
+
+    // Give the rows their own cycles beyond the run's watchdog
+    sb.watchdog_cycles = sb.core_cycle + 100000;
+
+    // 64-bit offsets from byte 8 of a line
+    foreach (trips[k])
+      skewed_alone_row(1'b1, trips[k], 1'b1, 8);
+
+    // Companions: an array from the start of a line, 32-bit offsets, and the gather
+    skewed_alone_row(1'b1, 120, 1'b1, 0);
+    skewed_alone_row(1'b1, 120, 1'b0, 8);
+    skewed_alone_row(1'b0, 120, 1'b1, 8);
+    sb.idx_limit = 0;
+    sb.idx_credit_lag = 1'b0;
+    sb.check_memory("indexed scatter alone, skewed offset arrays");
+  endtask
+
+  // One direction alone from a core reset while the host answers the index lane in blocks (see block_close). The
+  // block delay puts the latest answer L - 4 cycles after its request, so its credit comes at L - 3 and the
+  // request that the credit carries by L. Every credit is checked against L, because the rates hold only then.
+  task automatic block_row(bit scatter, int block, int trip);
+    Desc d;
+    string figure;
+    int limit;
+    int longest;
+    sb.idx_block = block;
+    sb.idx_block_trip = trip;
+    sb.idx_block_delay = trip - 3 - (block + 1) / 2;
+    sb.idx_credit_lag = 1'b1;
+    sb.idx_limit = trip + 3;
+    power_up(40 * core_period_ns);
+    sb.ring_restart();
+    sb.blocks_closed = 0;
+    sb.blocks_consecutive = 0;
+    sb.blocks_alternating = 0;
+    figure = $sformatf("index_block%0d_%s_L%0d_elements_per_kcycle", block, sb.choose(scatter, "scatter", "gather"),
+                       trip);
+    d = skewed_indexed(scatter, 1, 12000, 1'b1, 0);
+    start_alone(d);
+    alone_windows(figure, "block_answer_rate", d);
+    drain(figure, 60000);
+
+    // Hold the host to L over the whole descriptor
+    longest = sb.idx_round_trip_max;
+    limit = sb.expectation("block_answer_limit", trip, trip - 8);
+    $display("BENCH progress: %s: %0d blocks, %0d requested in consecutive cycles, %0d alternating tag bit 0, longest answer %0d cycles, its credit at %0d, L %0d",
+             figure, sb.blocks_closed, sb.blocks_consecutive, sb.blocks_alternating, longest, longest + 1, trip);
+    sb.note_check();
+    if (longest + 1 > limit)
+      sb.fail($sformatf("%s: an offset line's credit came back %0d cycles after its request, beyond %0d", figure,
+                        longest + 1, limit));
+  endtask
+
+  // One indexed direction alone keeps 4 elements a cycle while the host answers the index lane in blocks, one
+  // index buffer macro's lines first
+  task automatic test_indexed_block_answers();
+    int blocks[3] = '{32, 64, 56};
+    int trips[3] = '{120, 120, 119};
+    rate_host(20, 128);
+
+    // Give the rows their own cycles beyond the run's watchdog
+    sb.watchdog_cycles = sb.core_cycle + 150000;
+
+    // Blocks of 16 at L = 120, both directions
+    block_row(1'b0, 16, 120);
+    block_row(1'b1, 16, 120);
+
+    // Companion: answers in request order, the longest as in the blocks of 16
+    block_row(1'b0, 1, 120);
+
+    // Larger blocks
+    foreach (blocks[k]) begin
+      block_row(1'b0, blocks[k], trips[k]);
+      block_row(1'b1, blocks[k], trips[k]);
+    end
+    sb.idx_block = 0;
+    sb.idx_limit = 0;
+    sb.idx_credit_lag = 1'b0;
+    sb.check_memory("indexed direction alone, index answers in blocks");
+  endtask
+
   // Wait for the core edge that follows a rising edge of port_clk most closely. The gather's response to
   // egr_ready depends on the phase of port_clk, so each round starts from the same phase wherever it falls in
   // the run.

@@ -49,11 +49,14 @@
     return wrong_value;
   endfunction
 
-  // L: the longest index round trip seen, and never less than the host's own latency setting
+  // L: the longest index round trip seen, and never less than the host's own setting. A credit held back to the
+  // cycle after its answer adds that cycle.
   function int ring_round_trip();
     int configured;
-    configured = idx_lat_max + 1;
-    return (idx_round_trip_max > configured) ? idx_round_trip_max : configured;
+    int measured;
+    configured = (idx_block > 0) ? idx_block_trip : idx_lat_max + 1 + idx_credit_lag;
+    measured = idx_round_trip_max + idx_credit_lag;
+    return (measured > configured) ? measured : configured;
   endfunction
 
   // The bounds need every credit back with its response and at least four index credits

@@ -249,6 +249,8 @@
     hold_responses = 1'b0;
     rd_lane_delay = '{0, 0, 0, 0};
     idx_limit = 0;
+    idx_block = 0;
+    idx_credit_lag = 1'b0;
     own_cycle_stray_tag = -1;
     settle_late = 1'b0;
     ring_bounds = 1'b0;

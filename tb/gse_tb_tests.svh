@@ -2017,6 +2017,10 @@
         test_indexed_skewed();
         next_case("indexed_split_reset");
         test_indexed_split_reset();
+        next_case("indexed_scatter_skewed_alone");
+        test_indexed_scatter_skewed_alone();
+        next_case("indexed_block_answers");
+        test_indexed_block_answers();
       end
       "scatter": begin
         test_scatter();
@@ -2054,6 +2058,8 @@
       "gather_turns_4g": test_gather_turns_4g();
       "indexed_skewed": test_indexed_skewed();
       "indexed_split_reset": test_indexed_split_reset();
+      "indexed_scatter_skewed_alone": test_indexed_scatter_skewed_alone();
+      "indexed_block_answers": test_indexed_block_answers();
       "scatter_full_count": test_scatter_full_count();
       "scatter_early_drop": test_scatter_early_drop();
       "scatter_short": test_scatter_short();
