@@ -716,8 +716,11 @@ by egress so that the ring stays split, and offers a packet of a new scatter
 context whose 64 lines return to the scatter's macro back to back, at L = 10,
 11 and 12 with 128 index credits. In ``make bench-16`` its first write
 leaves at most 25, 26 and 27 cycles after the later of its first beat and
-the previous packet's last write, against 116, 122 and 128. A joined ring
-whose host returns one macro's lines together has no directed test.
+the previous packet's last write, against 116, 122 and 128. The case
+``indexed_block_answers`` runs one indexed direction alone in the joined ring
+while the host answers each block of 16 offset lines one macro's lines first,
+within L = 120. On this RTL it keeps 3,032 elements per 1,000 cycles, below
+the 3,960 of the interface specification, and the fault is open.
 
 Without an indexed gather a packet waits for one restart: its
 context restart, the join for it, or both in the split ring that neither

@@ -24,10 +24,21 @@ of context), of the index window for offset arrays that start on a line
 queue holds three offset lines for each index buffer macro, and a read goes
 ahead of it, so that a restart keeps to its bound when its offset lines
 return to one macro back to back. The testbench holds a test of each, and
-the sign-off bench judges the rates of several contexts in turn. On this
-RTL `make bench-16` passes its 12 runs, `make bench-wrong` sees each of its
-checks fail on a wrong expectation, and the sign-off command's lock,
-design, bench, coverage and mutant groups pass (`runs/signoff_function_c7d91bf.txt`).
+the sign-off bench judges the rates of several contexts in turn.
+
+Two rate faults of this RTL are open. An indexed scatter alone whose 64-bit
+offset array starts 8 bytes into a line writes 3,000 elements per 1,000 core
+cycles, because ingress takes three beats in every four cycles. One indexed
+direction alone, gather or scatter, keeps 3,032 when the host answers the
+index lane in blocks of 16 requests, one index buffer macro's lines first,
+with every answer and credit within L = 120. The specification asks for
+3,960 in both. The cases `indexed_scatter_skewed_alone` and
+`indexed_block_answers` of the `gather_indexed` run test them, so on this
+RTL `make bench-16` passes 11 of its 12 runs and fails `gather_indexed` in
+those two cases only. `make bench-wrong` sees each of its checks fail on a
+wrong expectation. The sign-off command's lock, design, bench, coverage and
+mutant groups passed with the testbench of commit c7d91bf
+(`runs/signoff_function_c7d91bf.txt`) and have not been run with this one.
 The gather context-turn cases across 4 GiB boundaries fail, with a wrong
 read address, when any one of the three bypasses of the cursor's high half
 is switched off in a copy of the RTL. The gather case `gather_large_counts`, in the
