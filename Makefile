@@ -271,7 +271,7 @@ signoff: views $(BUILD)/route/gse_congestion.png $(BUILD)/route/gse_routed.png
 
 # Test command of the README, run by CI
 ci:
-	$(MAKE) --no-print-directory -j4 --output-sync=line function bench-16 bench-wrong ci-layout
+	$(MAKE) --no-print-directory -j4 --output-sync=line function bench-16 bench-wrong bench-misses ci-layout
 
 # The detailed router's memory estimate against the peaks of the run records, and each bad input seen to fail for its
 # stated reason

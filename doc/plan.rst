@@ -658,12 +658,14 @@ other macro's responses come, whose own queue then fills in the same way.
 Six lines therefore hold full rate for runs of up to twelve lines of one
 macro, such as blocks of 16 requests whose answers bring one macro's eight
 lines first. The host rules allow longer runs, up to about L/2 lines at
-L + 3 credits, and each line beyond twelve costs a read. Holding full rate
+L + 3 credits, and the lines beyond twelve cost reads. Holding full rate
 for every order the rules allow would take about L/4 lines a macro, 30 at
-L = 120 (about 16,000 flops), which the floorplan does not hold. The
-indexed rates of the interface specification are therefore met only while
-the host returns at most twelve of one macro's lines in a row; the figures
-of longer runs are listed with the testbench results.
+L = 120 (about 16,000 flops), which the outline does not hold. The indexed
+rates of the interface specification are therefore met only while the host
+returns at most twelve of one macro's lines in a row. Blocks of 32, 64 and
+56 requests (L = 120, 120 and 119) give 3,096, 2,448 and 2,464 elements per
+1,000 cycles, and these rows are listed misses of the testbench
+(``make bench-misses``).
 
 The bounds need four index credits, for the first two lines of each
 direction. Every line discarded at a change returns its credit within L of
@@ -741,8 +743,10 @@ leaves at most 25, 26 and 27 cycles after the later of its first beat and
 the previous packet's last write, against 116, 122 and 128. The case
 ``indexed_block_answers`` runs one indexed direction alone in the joined ring
 while the host answers each block of 16 offset lines one macro's lines first,
-within L = 120. On this RTL it keeps 3,032 elements per 1,000 cycles, below
-the 3,960 of the interface specification, and the fault is open.
+within L = 120, and keeps 4,000 elements per 1,000 cycles in either
+direction. With blocks of 32, 64 and 56 (``indexed_long_block_answers``) it
+keeps 3,096, 2,448 and 2,464, below the 3,960 of the interface
+specification (see *Write queue*).
 
 Without an indexed gather a packet waits for one restart: its
 context restart, the join for it, or both in the split ring that neither

@@ -100,4 +100,5 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 41,RTL 9aae381 (commit 20e0bb4; 8 threads; empty build folder),global route (repeats run 39),0.1,14.8,0.0,3.6,0,,23782.4,191797,59,routing.rst
 41,RTL 9aae381 (commit 20e0bb4; 14 threads),detailed route without GSE_ROUTE_SWAP: memory check 31.1 GB expected with 44.6 GB free; 6 iterations to 0 violations (29.3 GB); on the extraction (repeats run 39),1.1,18.1,0.0,-1.0,,0,23782.4,191797,120,routing.rst
 41,RTL 9aae381 (commit 20e0bb4; 14 threads),routed ECO stopped by its memory check (FLW-0010: fillers counted; 108.2 GB expected),,,,,,,,,,routing.rst
-41,RTL 9aae381 (commit 4ff85b7; 14 threads),routed ECO: memory check passed (31.1 GB expected with 40.1 GB free); not ended after 132 minutes when the session stopped,,,,,,,,,,routing.rst
+41,RTL 9aae381 (commit 4ff85b7; 14 threads),routed ECO ended (97 min; 36.7 GB); its closing report: 5 data pins over 100 ps (up to 128.2 ps); hold -17.3 ps,,,,-17.3,,,23783.8,191799,97,routing.rst
+42,RTL 2e61617 (8 threads; empty build folder),floorplan stopped by the region check: centre_south 68.5% of its free area against 60%,,,,,,,,146832,,routing.rst

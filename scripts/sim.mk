@@ -75,3 +75,38 @@ bench-wrong: $(BENCH_BUILD)/Vgse_tb
 	done < tests/cases/bench_wrong.txt; \
 	echo "bench-wrong: $$failed checks did not fail"; \
 	test $$failed -eq 0
+
+# Listed misses of the bench: each run must still fail, on every check that its line names, and on no other. A run
+# that passes or fails elsewhere means that the list is out of date.
+.PHONY: bench-misses
+BENCH_MISSES ?= tests/cases/bench_misses.txt
+
+bench-misses: $(BENCH_BUILD)/Vgse_tb
+	@period=$$(python3 -c "import json;print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])"); \
+	wrong=0; runs=0; \
+	while IFS='|' read -r args texts; do \
+	  case "$$args" in '#'* | '') continue ;; esac; \
+	  runs=$$((runs + 1)); args=$$(echo $$args); \
+	  log=$(BENCH_BUILD)/miss.$$(echo "$$args" | tr -d '+' | tr ' ' ',').log; \
+	  timeout 300 $(BENCH_BUILD)/Vgse_tb $$args +contexts=$(BENCH_CONTEXTS) +period_ns=$$period > $$log 2>&1; \
+	  grep '^FIGURE' $$log | sed 's/^/bench-misses: /'; \
+	  if ! grep -q '^BENCH FAIL$$' $$log; then \
+	    echo "bench-misses: $$args did not fail, log in $$log"; wrong=$$((wrong + 1)); continue; \
+	  fi; \
+	  grep '^BENCH FAIL t=' $$log > $$log.fails; \
+	  echo "$$texts" | tr ';' '\n' | sed 's/^ *//;s/ *$$//' | grep -v '^$$' > $$log.texts; \
+	  missing=0; \
+	  while read -r text; do \
+	    grep -qF "$$text" $$log.fails || { echo "bench-misses: $$args: did not fail: $$text"; missing=$$((missing + 1)); }; \
+	  done < $$log.texts; \
+	  others=$$(grep -vFf $$log.texts $$log.fails | wc -l); \
+	  if [ $$missing -ne 0 ] || [ $$others -ne 0 ]; then \
+	    echo "bench-misses: $$args: $$missing listed checks did not fail, $$others other failures, log in $$log"; \
+	    grep -vFf $$log.texts $$log.fails | head -5; wrong=$$((wrong + 1)); \
+	  else \
+	    echo "bench-misses: $$args fails on its $$(wc -l < $$log.texts) listed checks only"; \
+	  fi; \
+	done < $(BENCH_MISSES); \
+	[ $$runs -gt 0 ] || { echo "bench-misses: no run listed in $(BENCH_MISSES)"; exit 1; }; \
+	echo "bench-misses: $$runs runs, $$wrong not as listed"; \
+	test $$wrong -eq 0

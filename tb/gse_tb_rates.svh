@@ -643,8 +643,6 @@
   // One indexed direction alone keeps 4 elements a cycle while the host answers the index lane in blocks, one
   // index buffer macro's lines first
   task automatic test_indexed_block_answers();
-    int blocks[3] = '{32, 64, 56};
-    int trips[3] = '{120, 120, 119};
     rate_host(20, 128);
 
     // Give the rows their own cycles beyond the run's watchdog
@@ -656,8 +654,23 @@
 
     // Companion: answers in request order, the longest as in the blocks of 16
     block_row(1'b0, 1, 120);
+    sb.idx_block = 0;
+    sb.idx_limit = 0;
+    sb.idx_credit_lag = 1'b0;
+    sb.check_memory("indexed direction alone, index answers in blocks");
+  endtask
 
-    // Larger blocks
+  // The same with blocks of 32, 56 and 64. A run of more than twelve of one macro's lines outgrows the write
+  // queue, so these rows are listed misses of the indexed rate and run outside the sign-off runs.
+  task automatic test_indexed_long_block_answers();
+    int blocks[3] = '{32, 64, 56};
+    int trips[3] = '{120, 120, 119};
+    rate_host(20, 128);
+
+    // Give the rows their own cycles beyond the run's watchdog
+    sb.watchdog_cycles = sb.core_cycle + 150000;
+
+    // Larger blocks, both directions
     foreach (blocks[k]) begin
       block_row(1'b0, blocks[k], trips[k]);
       block_row(1'b1, blocks[k], trips[k]);
@@ -665,7 +678,7 @@
     sb.idx_block = 0;
     sb.idx_limit = 0;
     sb.idx_credit_lag = 1'b0;
-    sb.check_memory("indexed direction alone, index answers in blocks");
+    sb.check_memory("indexed direction alone, index answers in long blocks");
   endtask
 
   // Wait for the core edge that follows a rising edge of port_clk most closely. The gather's response to

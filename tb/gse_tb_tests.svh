@@ -2060,6 +2060,7 @@
       "indexed_split_reset": test_indexed_split_reset();
       "indexed_scatter_skewed_alone": test_indexed_scatter_skewed_alone();
       "indexed_block_answers": test_indexed_block_answers();
+      "indexed_long_block_answers": test_indexed_long_block_answers();
       "scatter_full_count": test_scatter_full_count();
       "scatter_early_drop": test_scatter_early_drop();
       "scatter_short": test_scatter_short();

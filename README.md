@@ -20,25 +20,24 @@ eight faults found at the ports (completion counts, early and short ingress
 packets, the write fence, egress after a core reset, short gather packets,
 offset arrays that start inside a line, and the cycles lost at each change
 of context), of the index window for offset arrays that start on a line
-(commit 0769d0c), and of the index ring's write queue (commit 9aae381). The
-queue holds three offset lines for each index buffer macro, and a read goes
-ahead of it, so that a restart keeps to its bound when its offset lines
-return to one macro back to back. The testbench holds a test of each, and
-the sign-off bench judges the rates of several contexts in turn.
+(commit 0769d0c), of the index ring's write queue (commit 9aae381), and of
+the indexed full rate of one direction alone (commit 2e61617). The joined
+index window holds six lines, so that an indexed scatter with 64-bit
+offsets that start inside a line takes a group in every cycle, and the
+write queue holds six lines for each index buffer macro, so that one
+indexed direction alone keeps full rate while the host returns up to twelve
+of one macro's offset lines in a row. The testbench holds a test of each,
+and the sign-off bench judges the rates of several contexts in turn.
 
-Two rate faults of this RTL are open. An indexed scatter alone whose 64-bit
-offset array starts 8 bytes into a line writes 3,000 elements per 1,000 core
-cycles, because ingress takes three beats in every four cycles. One indexed
-direction alone, gather or scatter, keeps 3,032 when the host answers the
-index lane in blocks of 16 requests, one index buffer macro's lines first,
-with every answer and credit within L = 120. The specification asks for
-3,960 in both. The cases `indexed_scatter_skewed_alone` and
-`indexed_block_answers` of the `gather_indexed` run test them, so on this
-RTL `make bench-16` passes 11 of its 12 runs and fails `gather_indexed` in
-those two cases only. `make bench-wrong` sees each of its checks fail on a
-wrong expectation. The sign-off command's lock, design, bench, coverage and
-mutant groups passed with the testbench of commit c7d91bf
-(`runs/signoff_function_c7d91bf.txt`) and have not been run with this one.
+On this RTL the cases `indexed_scatter_skewed_alone` and
+`indexed_block_answers` of the `gather_indexed` run give 4,000 elements per
+1,000 core cycles in every row (a scatter alone with a 64-bit array 8 bytes
+into a line at L = 20, 60 and 120, and blocks of 16 index answers at L =
+120 for either direction). The RTL of commit dca7777 gave 3,000 and 3,032
+there. Longer runs of one macro's lines are listed misses (see *Open
+items*). The results of `make bench-16`, `make bench-wrong`, `make
+bench-misses` and the sign-off command's function groups on this commit
+are in `runs/indexed_rates.rst`.
 The gather context-turn cases across 4 GiB boundaries fail, with a wrong
 read address, when any one of the three bypasses of the cursor's high half
 is switched off in a copy of the RTL. The gather case `gather_large_counts`, in the
@@ -50,38 +49,36 @@ takes on leaving the wait phase), that run fails in this case, with wrong
 read addresses and a gather that completes with none of its 65,536 reads,
 and the other eleven runs of `make bench-16` pass.
 
-Run 40 lays this RTL out in the outline fixed at RTL freeze (298.08 x
-150.12 um), where its standard cells start at 56.8% utilization. It is the
-detailed route of run 39, built from an empty build folder by the flow of
-commit 9aae381, and the routed ECO of commit 6213938, which repairs data
-slew to 95 ps and sizes up any kind of driver.
+This RTL has not been laid out. Run 42 started it from an empty build
+folder and stopped at the floorplan's region check: the queue adds 1,094
+um2 to the south centre, which reaches 68.5% of its free area against the
+check's 60% (`runs/routing.rst`, *Run 42*). The region plan has to be
+redrawn before the layout can go on.
 
-The ECO of run 40 did not converge (`runs/routing.rst`, *Run 40*). On its
-extraction `make report-timing` reads setup +0.8 ps (SS `func`) and hold
--4.9 ps (FF `func`, two endpoints), a timing session with the 100 ps limit
-lists 14 data pins over it, up to 116.2 ps, and `make check-clocks` finds
-two clock pins at up to 91.0 ps and a core_clk skew of 80.8 ps. `make
-check-final`, `scan-sim` and `reset-sim` pass. The ECO sized up inverters
-whose register drivers then passed the limit, and raised a clock tree
-buffer. The figures below are therefore still those of run 38.
+Runs 39 to 41 laid out the RTL of commit 9aae381 (three-line queue, four
+joined window lines) in the outline fixed at RTL freeze (298.08 x 150.12
+um). The routed ECO converged on neither. Run 40's extraction reads setup
++0.8 ps (SS `func`) and hold -4.9 ps (FF `func`), 14 data pins over the
+100 ps limit, up to 116.2 ps, two clock pins at up to 91.0 ps and a
+core_clk skew of 80.8 ps (`runs/routing.rst`, *Run 40*). Run 41's ECO
+closing report reads hold -17.3 ps and data slew up to 128.2 ps.
 
 `make signoff` from a clean checkout stopped at the detailed route's
 memory check (FLW-0007) on machines with 44.7 GB free, since the check
 expected 45.3 GB where the router peaks at about 29 GB. The route and ECO
-stages now expect 170 kB an instance (31.1 GB for this block), and `make
+stages now expect 170 kB an instance (31.1 GB for that block), and `make
 check-router-memory` in CI holds that estimate to the recorded peaks. Run
-41 built this commit's RTL from an empty build folder without swap: the
-route stage's check passed with 44.6 GB free, and the route peaked at 29.3
-GB with run 39's figures. The ECO stage's check of commit 20e0bb4 counted
-the fillers and stopped (FLW-0010); with commit 4ff85b7 it passed, but that
-ECO run had not ended when the session stopped, so `make signoff` from a
-clean checkout has not been run to its end (`runs/routing.rst`, *Run 41*).
-Run 40 shows what its ECO is expected to give.
+41 built RTL 9aae381 from an empty build folder without swap: both checks
+passed (44.6 and 40.1 GB free), the route peaked at 29.3 GB and the ECO at
+36.7 GB. `make signoff` was then started on run 41's build folder from a
+checkout of commit dca7777 and had passed the stream-out, the extraction
+and the views, with the sign-off command still running, when this commit
+was made (`runs/routing.rst`, *Run 41*).
 
-The whole sign-off command has not yet run on this RTL or on run 40, so the
-block is **not signed off**. It also misses the clock trunk share (see
-*Open items*). Run 38, the layout of RTL 0769d0c, gave `SIGNOFF PASS` in
-the whole command (`runs/signoff_run38.txt`).
+The whole sign-off command has not yet given a result on any layout since
+run 38, so the block is **not signed off**. It also misses the clock trunk
+share (see *Open items*). Run 38, the layout of RTL 0769d0c, gave `SIGNOFF
+PASS` in the whole command (`runs/signoff_run38.txt`).
 
 ## Targets and measured results
 
@@ -147,17 +144,33 @@ makes the step to the trunk's track on M3 to M5 (`runs/routing.rst`, *Run
 power straps (run 26) reached 93.2% and was left out, since its clock slew
 came within 1 ps of the limit on the estimate and its setup within 0.1 ps.
 
-**Layout of this RTL.** Run 40 misses data slew, hold and clock slew (see
-*Status*). The routed ECO must size each driver with the net in front of it
-in view and leave clock nets to the tree's own repair, and the whole
-sign-off command must then run on the result. The layout, IR, macro and
-exception groups of the sign-off command have not run on this RTL, only
-its function groups.
+**Layout of this RTL.** This RTL has no layout. Its floorplan fails the
+region check (south centre 68.5% of its free area, against 60%), so the
+region plan must be redrawn from a measured placement first. The layouts
+of the previous RTL (runs 40 and 41) missed data slew, hold and clock slew
+after the routed ECO (see *Status*). The routed ECO must size each driver
+with the net in front of it in view and leave clock nets to the tree's own
+repair, and the whole sign-off command must then run on the result. The
+layout, IR, macro and exception groups of the sign-off command have not
+run on this RTL.
+
+**Indexed rate while the host returns long runs of one macro's lines.**
+One indexed direction alone with 64-bit offsets keeps full rate only while
+the host returns at most twelve of one index buffer macro's lines in a row
+(plan, *Write queue*). With the index lane answered in blocks of 32, 64 and
+56 requests, one macro's lines first, every answer within L, it keeps
+3,096, 2,448 and 2,464 elements per 1,000 core cycles against the
+specification's 3,960, in either direction. These rows are the case
+`indexed_long_block_answers`, outside the sign-off runs, and `make
+bench-misses` (part of `make ci`) holds them to failing on exactly these
+checks. The host rules allow runs of up to about L/2 lines, and a queue
+that covers them would take about 16,000 more flops.
 
 **Restart in a joined ring whose host returns one macro's lines
 together.** The plan (*Index ring*, *Write queue*) shows that such a
-restart keeps to its bound, as in the split ring, and no directed test
-offers that response order.
+restart keeps to its bound, as in the split ring. `indexed_block_answers`
+offers that response order for the rates, but no directed test measures a
+restart's bound under it.
 
 **Hold margin for flat timing at the top level.** Run 38 holds +2.7 ps at
 FF in func and +2.2 ps in shift, and +7.6 ps in func_bol and shift_bol, on
