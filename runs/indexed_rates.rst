@@ -82,9 +82,6 @@ On the RTL of commit 2e61617 with this testbench:
   (``make function``, 33 minutes): every group passes, with the same four
   surviving mutants as on the previous RTL (8, 12, 28 and 106).
 
-``make bench-wrong`` passed its 58 lines on the RTL before the mend with
-the two new cases in the ``gather_indexed`` run. It has not been run on
-this commit, whose block answers of 32 and more left that run for
-``indexed_long_block_answers``; a run was started when this record was
-written. ``make bench-misses BENCH_MISSES=...`` with a list that names the
+``make bench-wrong`` sees each of its checks fail on its wrong
+expectation, on the RTL before the mend and on this commit's. ``make bench-misses BENCH_MISSES=...`` with a list that names the
 passing case ``indexed_block_answers`` fails, as it must ("did not fail").
