@@ -1095,11 +1095,13 @@ and no region may be over 60% full before timing repair. The contexts are
 a large unit (1,920 flops at four contexts) and may move away
 from the west pins if the region under the index buffers is short of room.
 
-Logic follows the data from west to east. The command decoder and iterator
-sit near the west pins, the unpacker in the south-west between the ingress
-pins and the write lanes, the index and tracker logic in the south centre
-under their lanes, and the packer in the east centre between the reorder
-banks and the crossing FIFO.
+Logic follows the data from west to east. The command decoder and the
+index address unit sit between the west pins and the index ring, the
+unpacker in the south-west between the ingress pins and the write lanes,
+the index fetch logic under the ring, the iterator in the south centre,
+and the tracker logic, the contexts and the packer in the east, between
+the reorder banks and the crossing FIFO. The region check's five regions
+follow where a global placement of the RTL puts each unit.
 
 .. list-table:: Pins by edge
    :header-rows: 1

@@ -41,16 +41,16 @@ set tap_distance 25
 set region_limit 0.60
 
 # Regions for the free-area check, a partition of the core in fractions of its width and height, with the units that
-# the data flow puts in each. The contexts go east beside the packer, because neither the strip under the index ring nor
-# the centre has room for them at the first synthesis's size. The south centre reaches west over the eastern part of the
-# write-lane pins, which take the western quarter of the south edge, because the tracker and index logic outgrow a third
-# of it, with the index fetch's write queues of three lines a macro (1,031 um2).
+# each holds. Each unit is in the region that holds the most of its cell area in a global placement of the current RTL
+# (runs/region_check.rst, *Regions from a placement*), where 76% of the cell area falls in its unit's region. The
+# index address unit shares the west with the command decoder, and sits between the ring macros and the west pins; the
+# tracker's logic and the contexts go east of its register files, beside the packer.
 set regions {
-  west_north    {0.00 0.50 0.30 1.00} {u_cmd}
-  west_south    {0.00 0.00 0.18 0.50} {u_unpacker}
-  centre_north  {0.30 0.50 0.72 1.00} {u_iter}
-  centre_south  {0.18 0.00 0.72 0.50} {u_idx_fetch u_idx_addr u_tracker}
-  east          {0.72 0.00 1.00 1.00} {u_ctx u_packer u_xfifo u_egress}
+  west_north    {0.00 0.30 0.30 1.00} {u_cmd u_idx_addr}
+  west_south    {0.00 0.00 0.30 0.30} {u_unpacker}
+  centre_north  {0.30 0.38 0.64 1.00} {u_idx_fetch}
+  centre_south  {0.30 0.00 0.64 0.38} {u_iter}
+  east          {0.64 0.00 1.00 1.00} {u_ctx u_tracker u_packer u_xfifo u_egress}
 }
 
 # Power grid

@@ -78,3 +78,113 @@ The regions were cut into five, and the contexts moved east beside the packer, w
 Two regions are within 3 points of the 60% limit, and the figures come before hold buffers and timing repair. The
 assignment follows the data flow only roughly; the contexts in particular are written from the west and read from the
 centre. If the RTL grows, the outline or the plan has to change.
+
+Regions from a placement
+------------------------
+
+The write queue of six lines a macro and the joined index window of six lines (RTL 2e61617) added about 1,080 um2 to
+the index fetch unit. Run 42's floorplan then failed the five regions above: the south centre, which held the index
+fetch, index address and tracker logic, read 68.5% of its free area. Two redrawn boundaries on the same assignment
+still failed (63.7% and 78.8%).
+
+The plan was then checked against where the placer puts each unit. On run 42's floorplan database, the power grid and
+the global placement (``flow/pdn.tcl``, ``flow/global_place.tcl``) were run by hand, outside ``make``, at 8 threads.
+The share of each unit's cell area that falls in its planned region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (um2)
+     - Old region, share
+     - New region, share
+   * - u_cmd
+     - 1,367
+     - west_north, 25%
+     - west_north, 97%
+   * - u_idx_addr
+     - 2,000
+     - centre_south, 43%
+     - west_north, 64%
+   * - u_unpacker
+     - 2,034
+     - west_south, 71%
+     - west_south, 91%
+   * - u_idx_fetch
+     - 3,664
+     - centre_south, 29%
+     - centre_north, 73%
+   * - u_iter
+     - 3,227
+     - centre_north, 1%
+     - centre_south, 51%
+   * - u_ctx
+     - 2,063
+     - east, 37%
+     - east, 57%
+   * - u_tracker
+     - 2,413
+     - centre_south, 11%
+     - east, 86%
+   * - u_packer
+     - 1,802
+     - east, 81%
+     - east, 87%
+   * - u_xfifo
+     - 1,029
+     - east, 100%
+     - east, 100%
+   * - u_egress
+     - 675
+     - east, 100%
+     - east, 100%
+
+In all, 7,914 of 20,273 um2 (39%) lay in the planned region, and the iterator, planned north, was placed south. The
+boundaries and the assignment were then chosen, among partitions into a west column split in two, a centre column
+split in two and an east column, with boundaries in steps of 2% and each of the index address unit, the tracker and
+the contexts free to move between two or three regions, as the one with the most cell area in its unit's region and
+no region over 59%. That share is 15,326 um2 (76%). The region check on run 42's floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (fractions of the core)
+     - Units
+     - Free (um2)
+     - Cells (um2)
+     - Utilization
+   * - west_north
+     - 0.00 0.30 0.30 1.00
+     - u_cmd, u_idx_addr
+     - 5,806
+     - 3,369
+     - 58.0%
+   * - west_south
+     - 0.00 0.00 0.30 0.30
+     - u_unpacker
+     - 3,960
+     - 2,035
+     - 51.4%
+   * - centre_north
+     - 0.30 0.38 0.64 1.00
+     - u_idx_fetch
+     - 6,296
+     - 3,666
+     - 58.2%
+   * - centre_south
+     - 0.30 0.00 0.64 0.38
+     - u_iter
+     - 5,628
+     - 3,229
+     - 57.4%
+   * - east
+     - 0.64 0.00 1.00 1.00
+     - u_ctx, u_tracker, u_packer, u_xfifo, u_egress
+     - 13,714
+     - 7,986
+     - 58.2%
+
+Four regions are within 2 points of the 60% limit, and the figures come before hold buffers and timing repair. The
+average over the free area is 57.3%, so any further growth of the RTL needs a larger outline rather than another cut.
+The bad input ``tests/cases/flow/region_overfull.tcl`` still makes the check fail in west_north (88.6%).

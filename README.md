@@ -49,11 +49,10 @@ takes on leaving the wait phase), that run fails in this case, with wrong
 read addresses and a gather that completes with none of its 65,536 reads,
 and the other eleven runs of `make bench-16` pass.
 
-This RTL has not been laid out. Run 42 started it from an empty build
-folder and stopped at the floorplan's region check: the queue adds 1,094
-um2 to the south centre, which reaches 68.5% of its free area against the
-check's 60% (`runs/routing.rst`, *Run 42*). The region plan has to be
-redrawn before the layout can go on.
+This RTL has no routed layout yet. Its floorplan passes the region check
+with the regions drawn from where a global placement of this RTL puts each
+unit (`runs/region_check.rst`, *Regions from a placement*): the fullest
+region holds 58.2% of its free area, against the check's 60%.
 
 Runs 39 to 41 laid out the RTL of commit 9aae381 (three-line queue, four
 joined window lines) in the outline fixed at RTL freeze (298.08 x 150.12
@@ -144,9 +143,7 @@ makes the step to the trunk's track on M3 to M5 (`runs/routing.rst`, *Run
 power straps (run 26) reached 93.2% and was left out, since its clock slew
 came within 1 ps of the limit on the estimate and its setup within 0.1 ps.
 
-**Layout of this RTL.** This RTL has no layout. Its floorplan fails the
-region check (south centre 68.5% of its free area, against 60%), so the
-region plan must be redrawn from a measured placement first. The layouts
+**Layout of this RTL.** This RTL has no routed layout. The layouts
 of the previous RTL (runs 40 and 41) missed data slew, hold and clock slew
 after the routed ECO (see *Status*). The routed ECO must size each driver
 with the net in front of it in view and leave clock nets to the tree's own
