@@ -124,15 +124,95 @@ proc slew_miss_nets {} {
   return [dict values $nets]
 }
 
-# Raise the driver of each net to the first size of its kind and threshold voltage with at least twice its drive, or
-# else to the largest size above it. Run 39 left 13 nets over the target whose drivers were registers (SDFHx1) and
-# gates of one size, which buffers and inverters alone could not raise. A data net whose driver has no larger size
-# gets a buffer beside the driver for all its loads, so that the driver sees a short net.
+# Room in a row for a wider cell where it stands. A resized cell that does not fit is moved by the legalizer, and then
+# its nets are routed again from the new place: in run 41, cells resized for slew moved up to 16.7 um, the rerouted
+# net in front of one such inverter went from 3.6 to 6.7 fF, and its pin read 116.1 ps against 100 ps. The free sites
+# beside each placed cell are read once, with the fillers out, and a cell fits where its new width is no more than the
+# gap that it stands in; each resize then claims its sites.
+proc row_neighbours {} {
+  set rows {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    dict for {y cells} $rows {
+      if {$y >= [$box yMin] && $y < [$box yMax]} { dict lappend rows $y [list [$box xMin] [$box xMax] ""] }
+    }
+  }
+  set ::row_limits {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::row_limits [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set ::row_cells {}
+  dict for {y cells} $rows { dict set ::row_cells $y [lsort -integer -index 0 $cells] }
+}
+# Free extent of the row around a cell: the left and right ends of the gap that it stands in, or {} if it overlaps
+proc free_extent {inst} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  if {![dict exists $::row_cells $y] || ![dict exists $::row_limits $y]} { return {} }
+  set left ""
+  foreach extent [dict get $::row_limits $y] {
+    lassign $extent x0 x1
+    if {$x0 <= [$box xMin] && $x1 >= [$box xMax]} { lassign $extent left right }
+  }
+  if {$left eq ""} { return {} }
+  foreach cell [dict get $::row_cells $y] {
+    lassign $cell x0 x1 name
+    if {$name eq [$inst getName]} continue
+    if {$x1 <= [$box xMin]} { set left [expr {max($left, $x1)}] }
+    if {$x0 >= [$box xMax]} { set right [expr {min($right, $x0)}]; break }
+    if {$x0 < [$box xMax] && $x1 > [$box xMin]} { return {} }
+  }
+  return [list $left $right]
+}
+proc fits_in_place {inst master} {
+  set extent [free_extent $inst]
+  if {![llength $extent]} { return 0 }
+  lassign $extent left right
+  return [expr {[$master getWidth] <= $right - $left}]
+}
+# Record the sites that a cell will take once it has a wider master: to the right where there is room, else pushed
+# left by what the right side lacks. Called before the swap.
+proc claim_room {inst master} {
+  set extent [free_extent $inst]
+  if {![llength $extent]} return
+  lassign $extent left right
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y [$box yMin]
+  set width [$master getWidth]
+  if {$x0 + $width > $right} { set x0 [expr {max($left, $right - $width)}] }
+  set cells {}
+  foreach cell [dict get $::row_cells $y] {
+    if {[lindex $cell 2] eq [$inst getName]} { set cell [list $x0 [expr {$x0 + $width}] [$inst getName]] }
+    lappend cells $cell
+  }
+  dict set ::row_cells $y [lsort -integer -index 0 $cells]
+}
+
+# Raise the driver of each data net to the first size of its kind and threshold voltage with at least twice its drive,
+# or else to the largest size above it, among the sizes that fit where the driver stands. Run 39 left 13 nets over the
+# target whose drivers were registers (SDFHx1) and gates of one size, which buffers and inverters alone could not
+# raise. A data net whose driver has no larger size with room gets a buffer beside the driver for all its loads, so
+# that the driver sees a short net. Clock nets are left to the tree's repair (flow/clock_slew.tcl), which sizes up by
+# one step or splits the net.
+# A net that has had its buffer keeps its extracted wire in this session, now ending at the buffer beside the driver,
+# so its slew here no longer stands for the net, and it is not buffered again.
+set eco_slew_buffers 0
+set eco_slew_buffered {}
 proc upsize_slew_drivers {nets} {
   set ladders {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}}
   set resized 0
   set buffered 0
   foreach net $nets {
+    if {[$net getSigType] eq "CLOCK" || [dict exists $::eco_slew_buffered [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
@@ -150,7 +230,7 @@ proc upsize_slew_drivers {nets} {
         foreach pattern $::dont_use {
           if {[string match $pattern $candidate]} { set unusable 1 }
         }
-        if {$unusable} continue
+        if {$unusable || ![fits_in_place $inst $master]} continue
         set above $master
         if {[string trimright $size f] >= 2 * $drive} {
           set larger $master
@@ -160,13 +240,10 @@ proc upsize_slew_drivers {nets} {
       if {$larger eq ""} { set larger $above }
     }
     if {$larger ne ""} {
+      claim_room $inst $larger
       $inst swapMaster $larger
       note "slew: [$inst getName] on [$net getName], $name to [$larger getName]"
       incr resized
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK"} {
-      note "slew: no larger driver for $name on clock net [$net getName]; the miss stays"
       continue
     }
     set loads {}
@@ -175,9 +252,12 @@ proc upsize_slew_drivers {nets} {
     }
     if {![llength $loads]} continue
     lassign [$driver getAvgXY] found x y
+    set number $::eco_slew_buffers
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$flavour -net [$net getName] -load_pins $loads \
-      -location [list [um $x] [um $y]] -buffer_name eco_slew_$buffered -net_name eco_slew_${buffered}_net
+      -location [list [um $x] [um $y]] -buffer_name eco_slew_$number -net_name eco_slew_${number}_net
     note "slew: [$net getName] ($name) buffered for its [llength $loads] loads"
+    dict set ::eco_slew_buffered [$net getName] 1
+    incr ::eco_slew_buffers
     incr buffered
   }
   return [expr {$resized + $buffered}]
@@ -371,10 +451,44 @@ if {($slew_misses || [llength $clock_drivers] || $hold_changes || $setup_misses)
   # is not used here, since it times on its own estimates and not on the SPEF. Left free in run 36, it judged the
   # block by wire-load models and resized 33 cells, hold pads among them (HB4xp67 to BUFx2), which left -17.9 ps of
   # hold at FF on host_rd_rsp_tag[4]; on placement estimates it saw no miss at all on the two nets over the limit.
-  if {$slew_misses} { upsize_slew_drivers [slew_miss_nets] }
+  # A larger driver loads the net in front of it, which can then pass the limit. The timing session keeps each net's
+  # extracted wires while its pins change, so the sizing is repeated, one stage further back each round, until no data
+  # net is over the target.
+  row_neighbours
+  if {$slew_misses} {
+    for {set round 0} {$round < 6} {incr round} {
+      set data_nets {}
+      foreach net [slew_miss_nets] {
+        if {[$net getSigType] ne "CLOCK"} { lappend data_nets $net }
+      }
+      if {![llength $data_nets]} break
+      set changes [upsize_slew_drivers $data_nets]
+      note "slew round $round: [llength $data_nets] data nets over the target, $changes drivers changed"
+      if {!$changes} break
+    }
+  }
   if {$setup_misses} { repair_timing -setup -sequence "sizeup,swap" -setup_margin 5 -max_passes 20 }
   note "[pad_pins $hold_cells $misses 6 eco_hold] hold cells inserted"
-  set split_nets [fix_clock_drivers $clock_drivers]
+  # A clock driver is made stronger only where the stronger cell fits where it stands. A buffer without that room, or
+  # already the strongest, has its net split, with a second buffer of its size at the far half of its loads.
+  set placed_drivers {}
+  set split_nets {}
+  foreach inst $clock_drivers {
+    set master [[$inst getMaster] getName]
+    set stronger [stronger_clock_cell $master]
+    if {$stronger eq ""} {
+      lappend placed_drivers $inst
+    } elseif {[fits_in_place $inst [[ord::get_db] findMaster $stronger]]} {
+      claim_room $inst [[ord::get_db] findMaster $stronger]
+      lappend placed_drivers $inst
+    } elseif {[string match BUF* $master]} {
+      note "clock slew: no room for $stronger at [$inst getName]"
+      lappend split_nets {*}[split_clock_net $inst]
+    } else {
+      note "clock slew: no room for $stronger at [$inst getName]; its pins keep their slew"
+    }
+  }
+  lappend split_nets {*}[fix_clock_drivers $placed_drivers]
   place_changed $snapshot
   set changed [changed_instances $snapshot]
   note "[llength $changed] cells new, resized or moved"
