@@ -112,9 +112,11 @@ report_stage $out routed_global_swapped global_routing
 # estimate has room. Each insertion on routed parasitics reroutes its nets (repair_design made no progress in 26 minutes
 # here), so the misses are read on the routed estimate and the chains are inserted on placement parasitics, sized by the
 # routed miss. Slew was repaired after the tree.
-# The margin is 15 ps: the block keeps 5 ps for flat timing at the top, run 21's extraction read the worst hold 3.6 ps
-# below this estimate, and run 23's 4.8 ps (+5.3 ps here, +0.5 ps extracted, with a margin of 10 ps).
-set hold_margin 15
+# The margin is 12 ps: the block keeps 5 ps for flat timing at the top, run 21's extraction read the worst hold 3.6 ps
+# below this estimate and run 23's 4.8 ps, and 2 ps are spare. A scan input fed by a register on the same leaf reads
+# 14 to 15 ps on this estimate at FF, so a margin of 15 ps padded nearly every scan input (10,408 of 12,003 pins in
+# run 42, whose incremental global route then overflowed); at 12 ps, 1,583 pins fall under the margin on that estimate.
+set hold_margin 12
 set setup_guard 10
 set hold_cells {HB4xp67_ASAP7_75t_R 36.0 BUFx2_ASAP7_75t_R 14.0}
 set misses [hold_pins $hold_margin $setup_guard [lindex $hold_cells 3]]
