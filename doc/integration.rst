@@ -302,9 +302,10 @@ Open items
 Run 38 (RTL 0769d0c, flow 546bda6) passes the sign-off command: its run
 gave ``SIGNOFF PASS`` with 28 checks passing and six not applicable
 (``runs/signoff_run38.txt``). The project's own checks and reports pass on
-it but for the trunk share. The RTL of this commit (the index ring's write
-queue, commit 9aae381) passes the sign-off command's function groups. Its
-layout, run 40, is recorded in ``runs/routing.rst``.
+it but for the trunk share. The RTL of this commit (commit 2e61617: the
+write queue of six lines a macro and the joined index window of six lines)
+passes the sign-off command's function groups. It has no routed layout:
+run 42 is recorded in ``runs/routing.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -312,12 +313,13 @@ layout, run 40, is recorded in ``runs/routing.rst``.
    * - Item
      - State
    * - Every check of the sign-off command
-     - Run 38: pass (``SIGNOFF PASS``). Not run on run 40.
+     - Run 38: pass (``SIGNOFF PASS``). Not run on this RTL.
    * - Layout of the RTL of this commit
-     - Open: run 40's routed ECO left 14 pins over the 100 ps data slew
-       limit on its extraction, up to 116.2 ps, at register outputs in
-       front of the inverters that it sized up (``runs/routing.rst``,
-       *Run 40*).
+     - Open: no routed layout. Run 42's first global route stopped with
+       routing congestion after hold pads on 12,003 pins
+       (``runs/routing.rst``, *Run 42*). The previous RTL's layouts (runs
+       40 and 41) left 14 pins over the 100 ps data slew limit after the
+       routed ECO, up to 116.2 ps.
    * - Slack
      - Run 38: setup and hold met in every mode and corner on the
        extraction (setup +3.5 ps at SS ``func``, hold +2.7 ps at FF

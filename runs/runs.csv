@@ -102,3 +102,5 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 41,RTL 9aae381 (commit 20e0bb4; 14 threads),routed ECO stopped by its memory check (FLW-0010: fillers counted; 108.2 GB expected),,,,,,,,,,routing.rst
 41,RTL 9aae381 (commit 4ff85b7; 14 threads),routed ECO ended (97 min; 36.7 GB); its closing report: 5 data pins over 100 ps (up to 128.2 ps); hold -17.3 ps,,,,-17.3,,,23783.8,191799,97,routing.rst
 42,RTL 2e61617 (8 threads; empty build folder),floorplan stopped by the region check: centre_south 68.5% of its free area against 60%,,,,,,,,146832,,routing.rst
+42,RTL 2e61617 (commit 984cf7f; 8 threads; empty build folder),placement after repair,-84.6,3.0,-229.8,25.0,,,23338.5,181175,16,routing.rst
+42,RTL 2e61617 (commit 984cf7f; 8 threads),global route stopped by GRT-0232 after 12109 hold cells for a 15 ps margin,10.1,10.9,0.0,-13.4,,,24245.8,189757,67,routing.rst

@@ -52,7 +52,12 @@ and the other eleven runs of `make bench-16` pass.
 This RTL has no routed layout yet. Its floorplan passes the region check
 with the regions drawn from where a global placement of this RTL puts each
 unit (`runs/region_check.rst`, *Regions from a placement*): the fullest
-region holds 58.2% of its free area, against the check's 60%.
+region holds 58.2% of its free area, against the check's 60%. Run 42
+builds it from an empty build folder. Its first global route stopped with
+routing congestion after hold pads on 12,003 pins, 10,408 of them scan
+inputs that the 15 ps margin of that stage padded although they held 10
+to 15 ps; the margin is now 12 ps, and the layout goes on from the global
+route (`runs/routing.rst`, *Run 42*).
 
 Runs 39 to 41 laid out the RTL of commit 9aae381 (three-line queue, four
 joined window lines) in the outline fixed at RTL freeze (298.08 x 150.12
@@ -69,10 +74,13 @@ stages now expect 170 kB an instance (31.1 GB for that block), and `make
 check-router-memory` in CI holds that estimate to the recorded peaks. Run
 41 built RTL 9aae381 from an empty build folder without swap: both checks
 passed (44.6 and 40.1 GB free), the route peaked at 29.3 GB and the ECO at
-36.7 GB. `make signoff` was then started on run 41's build folder from a
-checkout of commit dca7777 and had passed the stream-out, the extraction
-and the views, with the sign-off command still running, when this commit
-was made (`runs/routing.rst`, *Run 41*).
+36.7 GB. `make signoff` on run 41's build folder (checkout of commit
+dca7777) passed the stream-out, the extraction and the views; its sign-off
+command was ended with its session after 21 of its groups, with electrical
+(14 data pins over 100 ps, up to 116.2 ps) and slack (hold -4.9 ps at FF
+in `func` and `shift`, 2 endpoints) failing and the rest of those groups
+passing. Its exception audits and the project's own checks did not run
+(`runs/routing.rst`, *Run 41*).
 
 The whole sign-off command has not yet given a result on any layout since
 run 38, so the block is **not signed off**. It also misses the clock trunk
@@ -143,13 +151,15 @@ makes the step to the trunk's track on M3 to M5 (`runs/routing.rst`, *Run
 power straps (run 26) reached 93.2% and was left out, since its clock slew
 came within 1 ps of the limit on the estimate and its setup within 0.1 ps.
 
-**Layout of this RTL.** This RTL has no routed layout. The layouts
-of the previous RTL (runs 40 and 41) missed data slew, hold and clock slew
-after the routed ECO (see *Status*). The routed ECO must size each driver
-with the net in front of it in view and leave clock nets to the tree's own
-repair, and the whole sign-off command must then run on the result. The
-layout, IR, macro and exception groups of the sign-off command have not
-run on this RTL.
+**Layout of this RTL.** This RTL has no routed layout, and the sign-off
+command's layout, IR, macro and exception groups have not run on it. The
+layouts of the previous RTL (runs 40 and 41) missed data slew, hold and
+clock slew after the routed ECO (see *Status*), where the legalizer moved
+resized cells by up to 16.7 um and their nets were routed again from the
+new places. The ECO now sizes a driver or clock buffer only to a cell that
+fits where it stands, buffers or splits the net otherwise, and repeats the
+data sizing one stage back; this has run on run 41's database as a trial
+without its route, and not yet on a routed layout.
 
 **Indexed rate while the host returns long runs of one macro's lines.**
 One indexed direction alone with 64-bit offsets keeps full rate only while
