@@ -104,3 +104,4 @@ run,netlist,stage reached,wns core_clk ps,wns port_clk ps,tns ps,hold ps,overflo
 42,RTL 2e61617 (8 threads; empty build folder),floorplan stopped by the region check: centre_south 68.5% of its free area against 60%,,,,,,,,146832,,routing.rst
 42,RTL 2e61617 (commit 984cf7f; 8 threads; empty build folder),placement after repair,-84.6,3.0,-229.8,25.0,,,23338.5,181175,16,routing.rst
 42,RTL 2e61617 (commit 984cf7f; 8 threads),global route stopped by GRT-0232 after 12109 hold cells for a 15 ps margin,10.1,10.9,0.0,-13.4,,,24245.8,189757,67,routing.rst
+42,RTL 2e61617 (commit 131930d; 8 threads),global route stopped by GRT-0232 after 1641 hold cells for a 12 ps margin and the clock repair,,,,,,,,,67,routing.rst

@@ -56,8 +56,11 @@ region holds 58.2% of its free area, against the check's 60%. Run 42
 builds it from an empty build folder. Its first global route stopped with
 routing congestion after hold pads on 12,003 pins, 10,408 of them scan
 inputs that the 15 ps margin of that stage padded although they held 10
-to 15 ps; the margin is now 12 ps, and the layout goes on from the global
-route (`runs/routing.rst`, *Run 42*).
+to 15 ps. With a 12 ps margin (1,641 pads) the stage stopped again: its
+clock repair (30 clock drivers made stronger, six clock nets split) leaves
+the incremental global route congested on clock-tree nets, and a copy of
+the stage without that repair routes with no congestion (`runs/routing.rst`,
+*Run 42*). The block has no detailed route on this RTL.
 
 Runs 39 to 41 laid out the RTL of commit 9aae381 (three-line queue, four
 joined window lines) in the outline fixed at RTL freeze (298.08 x 150.12
